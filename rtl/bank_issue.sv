@@ -140,8 +140,9 @@ module bank_issue
   // acceptance order between the ports
   // port1_older_q[e][i] is set when port 1 entry i was accepted before port 0
   // entry e. A tie on one edge takes the round-robin pointer, which moves on
-  // after each tie for one sub-bank.
-  logic [1:0][1:0] port1_older_q;
+  // after each tie for one sub-bank. The array is unpacked because Icarus
+  // takes no two variable indices into a packed one.
+  logic [1:0]      port1_older_q [2];
   logic            tie_port1_first_q;
   logic            tie;
 

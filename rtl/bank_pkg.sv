@@ -21,8 +21,10 @@ package bank_pkg;
 
   // (266,256) Hsiao code: data bit i takes the i-th odd-weight column of
   // weight 3 or more, weight 3 first, each weight in ascending order
-  function automatic logic [CHECK_W-1:0][DATA_W-1:0] ecc_rows();
-    logic [CHECK_W-1:0][DATA_W-1:0] rows;
+  // the matrix is one flat vector, row j in bits j*DATA_W and up, because
+  // Icarus takes no packed-array parameter
+  function automatic logic [CHECK_W*DATA_W-1:0] ecc_rows();
+    logic [CHECK_W*DATA_W-1:0] rows;
     int bit_index;
     rows = '0;
     bit_index = 0;
@@ -30,7 +32,7 @@ package bank_pkg;
       for (int value = 0; value < 1024; value++) begin
         if ($countones(value) == weight && bit_index < DATA_W) begin
           for (int check = 0; check < CHECK_W; check++) begin
-            rows[check][bit_index] = value[check];
+            rows[check * DATA_W + bit_index] = value[check];
           end
           bit_index++;
         end
@@ -39,12 +41,12 @@ package bank_pkg;
     return rows;
   endfunction
 
-  localparam logic [CHECK_W-1:0][DATA_W-1:0] ECC_ROWS = ecc_rows();
+  localparam logic [CHECK_W*DATA_W-1:0] ECC_ROWS = ecc_rows();
 
   function automatic logic [CHECK_W-1:0] ecc_column(input int bit_index);
     logic [CHECK_W-1:0] column;
     for (int check = 0; check < CHECK_W; check++) begin
-      column[check] = ECC_ROWS[check][bit_index];
+      column[check] = ECC_ROWS[check * DATA_W + bit_index];
     end
     return column;
   endfunction
@@ -52,7 +54,7 @@ package bank_pkg;
   function automatic logic [CHECK_W-1:0] ecc_encode(input logic [DATA_W-1:0] data);
     logic [CHECK_W-1:0] check_bits;
     for (int check = 0; check < CHECK_W; check++) begin
-      check_bits[check] = ^(data & ECC_ROWS[check]);
+      check_bits[check] = ^(data & ECC_ROWS[check * DATA_W +: DATA_W]);
     end
     return check_bits;
   endfunction
@@ -60,13 +62,13 @@ package bank_pkg;
   // syndromes of a single-bit error: every data column and every unit vector
   // the rows come in as an argument, because a constant function that reads
   // ECC_ROWS itself makes some simulators evaluate the matrix on every call
-  function automatic logic [(1 << CHECK_W)-1:0] ecc_correctable(input logic [CHECK_W-1:0][DATA_W-1:0] rows);
+  function automatic logic [(1 << CHECK_W)-1:0] ecc_correctable(input logic [CHECK_W*DATA_W-1:0] rows);
     logic [(1 << CHECK_W)-1:0] table_bits;
     logic [CHECK_W-1:0] column;
     table_bits = '0;
     for (int bit_index = 0; bit_index < DATA_W; bit_index++) begin
       for (int check = 0; check < CHECK_W; check++) begin
-        column[check] = rows[check][bit_index];
+        column[check] = rows[check * DATA_W + bit_index];
       end
       table_bits[column] = 1'b1;
     end

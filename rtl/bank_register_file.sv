@@ -137,8 +137,7 @@ module bank_register_file
         repair_enable[way] <= 1'b0;
         repair_index[way] <= '0;
       end else if (repair_write[way]) begin
-        repair_enable[way] <= repair_merged[way][0];
-        repair_index[way] <= repair_merged[way][2:1];
+        {repair_index[way], repair_enable[way]} <= repair_merged[way];
       end
     end
   end

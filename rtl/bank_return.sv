@@ -35,6 +35,7 @@ module bank_return
   logic [1:0][WAY_W-1:0]    merged_way;
   logic [1:0]               merged_corrected;
   logic [1:0]               merged_uncorrectable;
+  logic [1:0]               subbank_valid;
 
   // 6-to-2 and-or, one level for every sub-bank
   // at most one sub-bank drives a port in a cycle, so every field of a port
@@ -50,14 +51,16 @@ module bank_return
     merged_uncorrectable = '0;
     for (int port = 0; port < 2; port++) begin
       for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
-        merged_valid[port] |= beat_valid[subbank][port];
-        merged_data[port] |= beat_data[subbank] & {DATA_W{beat_valid[subbank][port]}};
-        merged_chunk[port] |= beat_chunk[subbank] & {CHUNK_W{beat_valid[subbank][port]}};
-        merged_id[port] |= beat_id[subbank] & {ID_W{beat_valid[subbank][port]}};
-        merged_set[port] |= beat_set[subbank] & {SET_W{beat_valid[subbank][port]}};
-        merged_way[port] |= {(WAY_W - 1)'(subbank), beat_way[subbank]} & {WAY_W{beat_valid[subbank][port]}};
-        merged_corrected[port] |= beat_corrected[subbank] && beat_valid[subbank][port];
-        merged_uncorrectable[port] |= beat_uncorrectable[subbank] && beat_valid[subbank][port];
+        // Icarus takes no second variable index into a packed array
+        subbank_valid = beat_valid[subbank];
+        merged_valid[port] |= subbank_valid[port];
+        merged_data[port] |= beat_data[subbank] & {DATA_W{subbank_valid[port]}};
+        merged_chunk[port] |= beat_chunk[subbank] & {CHUNK_W{subbank_valid[port]}};
+        merged_id[port] |= beat_id[subbank] & {ID_W{subbank_valid[port]}};
+        merged_set[port] |= beat_set[subbank] & {SET_W{subbank_valid[port]}};
+        merged_way[port] |= {(WAY_W - 1)'(subbank), beat_way[subbank]} & {WAY_W{subbank_valid[port]}};
+        merged_corrected[port] |= beat_corrected[subbank] && subbank_valid[port];
+        merged_uncorrectable[port] |= beat_uncorrectable[subbank] && subbank_valid[port];
       end
     end
   end

@@ -16,7 +16,7 @@ module subbank_ecc_decoder
   for (genvar position = 0; position < DATA_W; position++) begin : data_column
     logic [CHECK_W-1:0] column;
     for (genvar check = 0; check < CHECK_W; check++) begin : column_bit
-      assign column[check] = ECC_ROWS[check][position];
+      assign column[check] = ECC_ROWS[check * DATA_W + position];
     end
     assign data_error[position] = syndrome == column;
   end
