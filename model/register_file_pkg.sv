@@ -96,6 +96,14 @@ package register_file_pkg;
       if (index < 0) begin
         return;
       end
+
+      // a second cut write would leave four candidates, so give the value up
+      if (has_alternative[index]) begin
+        unknown[index] = 1'b1;
+        has_alternative[index] = 1'b0;
+        record(cycle);
+        return;
+      end
       alternative[index] = written_value(index, data, strb);
       has_alternative[index] = 1'b1;
       record(cycle);
@@ -107,10 +115,14 @@ package register_file_pkg;
     endfunction
 
     function logic [31:0] written_value(int index, logic [31:0] data, logic [3:0] strb);
+      return written_over(index, regs[index], data, strb);
+    endfunction
+
+    function logic [31:0] written_over(int index, logic [31:0] base, logic [31:0] data, logic [3:0] strb);
       logic [31:0] lanes;
       logic [31:0] value;
       lanes = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
-      value = regs[index];
+      value = base;
       if (index == STATUS) begin
         value = value & ~(data & lanes & field_mask(STATUS));
       end else if (index != UE_ADDR) begin
@@ -127,8 +139,14 @@ package register_file_pkg;
         return;
       end
       lanes = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+
+      // a write cut by a reset may have happened, so a later write that leaves
+      // some bits alone applies to both values
+      if (has_alternative[index]) begin
+        alternative[index] = written_over(index, alternative[index], data, strb);
+      end
       regs[index] = written_value(index, data, strb);
-      has_alternative[index] = 1'b0;
+      has_alternative[index] = has_alternative[index] && alternative[index] != regs[index];
       if (index != STATUS && index != UE_ADDR && (field_mask(index) & ~lanes) == '0) begin
         unknown[index] = 1'b0;
       end
@@ -190,6 +208,10 @@ package register_file_pkg;
         end
       end
       if (pending && written_value(index, pending_data, pending_strb) == observed) begin
+        return 1'b1;
+      end
+      if (pending && has_alternative[index]
+          && written_over(index, alternative[index], pending_data, pending_strb) == observed) begin
         return 1'b1;
       end
       return 1'b0;

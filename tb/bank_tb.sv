@@ -401,8 +401,9 @@ module bank_tb;
           registers.either(cycle, axi_current[0].address, axi_current[0].data, axi_current[0].strb);
         end
         if (trace) begin
-          $display("trace %0d: axi %s %02h cut in state %0d", cycle, channel == 0 ? "write" : "read",
-                   axi_current[channel].address, axi_state[channel]);
+          $display("trace %0d: axi %s %02h data %08h strb %b cut in state %0d", cycle,
+                   channel == 0 ? "write" : "read", axi_current[channel].address, axi_current[channel].data,
+                   axi_current[channel].strb, axi_state[channel]);
         end
         axi_results[axi_current[channel].tag].aborted = 1'b1;
         axi_results[axi_current[channel].tag].done = 1'b1;

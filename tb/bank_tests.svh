@@ -557,6 +557,22 @@
         end
       end
       check_golden(0, 8);
+
+      // every pointer value on every way
+      // a disabled pointer keeps a nonzero index, which the sub-bank must ignore
+      for (int round = 0; round < 5; round++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          bit enable;
+          int index;
+          enable = (way + round) % 5 != 4;
+          index = enable ? (way + round) % 5 : 1 + way % 3;
+          wait_for_way_idle(way);
+          set_repair(way, enable, index);
+          axi_expect(way * 4, repair_value(enable, index));
+        end
+        fill_sets(8, 2);
+        check_golden(8, 2);
+      end
     endtask
 
     // wait until no request to a way is buffered or returning
@@ -1146,6 +1162,33 @@
         axi_expect(ADDR_UE_COUNT, 32'h10 + variant);
         axi_read(ADDR_CE_COUNT, value);
         axi_expect(6 * 4, repair_value(1'b1, 1));
+      end
+
+      // a write cut by the axi reset around its handshake, then a write whose
+      // lanes miss every field, which must keep whichever outcome the cut write had
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        int write_tag;
+        logic [31:0] previous;
+        logic [31:0] written;
+        axi_read(8'h2c, previous);
+        written = previous ^ 32'h5;
+        write_tag = axi_push(1'b1, 8'h2c, written, 4'hf, 0);
+        while (axi_state[0] == 0) begin
+          tick();
+        end
+        tick(2 * attempt);
+        axi_rst_n <= 1'b0;
+        tick(8);
+        axi_rst_n <= 1'b1;
+        axi_wait_done(write_tag);
+        if (axi_results[write_tag].aborted) begin
+          aborted_writes++;
+        end
+        axi_write(8'h2c, 32'hffff_ffff, 4'b1110);
+        axi_read(8'h2c, value);
+        if (value != previous && value != written) begin
+          fail($sformatf("cut write and a later write left %08h, expected %08h or %08h", value, previous, written));
+        end
       end
       background_exclude = -1;
       $display("axi writes cut by the axi reset: %0d", aborted_writes);
