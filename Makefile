@@ -12,10 +12,10 @@ RTL := rtl/bank_pkg.sv $(filter-out rtl/bank_pkg.sv,$(sort $(wildcard rtl/*.sv))
 OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place groute ci bench FORCE \
-  $(foreach block,$(BLOCKS),synth-$(block) floorplan-$(block) pdn-$(block) place-$(block) groute-$(block))
+.PHONY: four-state scan-sim flat-timing clock-check targets-check ir-split all synth floorplan pdn place cts groute route final views-subbank ci bench FORCE \
+  $(foreach block,$(BLOCKS),synth-$(block) floorplan-$(block) pdn-$(block) place-$(block) cts-$(block) groute-$(block) route-$(block) final-$(block))
 
-all: groute
+all: final
 
 # content hashes
 # a stage's hash file is rewritten only when the content of its inputs
@@ -53,40 +53,86 @@ $(BUILD)/$(1)/.place.hash: FORCE $(BUILD)/$(1)/3_pdn.odb flow/lib/setup.tcl flow
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/.place.hash
 	BLOCK=$(1) $$(OPENROAD) -log $(BUILD)/$(1)/logs/4_place.log flow/lib/place.tcl
 
-$(BUILD)/$(1)/.groute.hash: FORCE $(BUILD)/$(1)/4_place.odb flow/lib/setup.tcl flow/lib/groute.tcl flow/lib/images.tcl \
-    flow/$(1)/setup.tcl constraints/$(1)_func.sdc
+$(BUILD)/$(1)/.cts.hash: FORCE $(BUILD)/$(1)/4_place.odb flow/lib/setup.tcl flow/lib/cts.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc $(2)
+	$$(content_hash)
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/.cts.hash
+	BLOCK=$(1) $$(OPENROAD) -log $(BUILD)/$(1)/logs/5_cts.log flow/lib/cts.tcl
+
+$(BUILD)/$(1)/.groute.hash: FORCE $(BUILD)/$(1)/5_cts.odb flow/lib/setup.tcl flow/lib/groute.tcl flow/lib/images.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc $(2)
 	$$(content_hash)
 $(BUILD)/$(1)/5_groute.odb: $(BUILD)/$(1)/.groute.hash
 	BLOCK=$(1) $$(OPENROAD) -log $(BUILD)/$(1)/logs/5_groute.log flow/lib/groute.tcl
+
+$(BUILD)/$(1)/.route.hash: FORCE $(BUILD)/$(1)/5_groute.odb flow/lib/setup.tcl flow/lib/route.tcl flow/$(1)/setup.tcl $(2)
+	$$(content_hash)
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/.route.hash
+	BLOCK=$(1) $$(OPENROAD) -log $(BUILD)/$(1)/logs/5_route.log flow/lib/route.tcl
+
+$(BUILD)/$(1)/.final.hash: FORCE $(BUILD)/$(1)/5_route.odb flow/lib/setup.tcl flow/lib/finish.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc $(2)
+	$$(content_hash)
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/.final.hash
+	BLOCK=$(1) $$(OPENROAD) -log $(BUILD)/$(1)/logs/6_final.log flow/lib/finish.tcl
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb
+	@test -f $$@ || { echo "$$@: the finish stage wrote no $$(@F)" >&2; exit 1; }
+
+# GDS: the cells' layouts merged under the final DEF by the flow's own
+# stream script, with the kit's layer table; the SRAMs have no layout and
+# stay empty black boxes
+$(BUILD)/$(1)/klayout.lyt: $(KLAYOUT_TECH) $(3)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $$@ \
+	  --lef-files $(TECH_LEFS) $(3) --reference-dir $(BUILD)/$(1)
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/klayout.lyt $(4)
+	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(4)" -rd seal_file= -rd out_file=$$@ \
+	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/6_gds.log 2>&1 || \
+	  { tail -20 $(BUILD)/$(1)/logs/6_gds.log >&2; exit 1; }
 
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
 place-$(1): $(BUILD)/$(1)/4_place.odb
+cts-$(1): $(BUILD)/$(1)/5_cts.odb
 groute-$(1): $(BUILD)/$(1)/5_groute.odb
+route-$(1): $(BUILD)/$(1)/5_route.odb
+final-$(1): $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds
 endef
 
-# the top places the sub-bank by its abstract, written with the sub-bank's
-# placed database
-SUBBANK_VIEWS := $(BUILD)/subbank/subbank.lef
+# kit files for the GDS, read in place
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
+TECH_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram7_64x28.lef
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+PYTHON_EXE ?= python3
 
-$(eval $(call block_stages,subbank,))
-$(eval $(call block_stages,bank,$(SUBBANK_VIEWS)))
+# the top places and times the sub-bank by its finished views
+SUBBANK_VIEWS := $(BUILD)/subbank/subbank.lef $(BUILD)/subbank/subbank_ss.lib $(BUILD)/subbank/subbank_ff.lib
 
-$(BUILD)/subbank/subbank.lef: $(BUILD)/subbank/4_place.odb
-	@test -f $@ || { echo "$@: the sub-bank's place stage wrote no abstract" >&2; exit 1; }
+$(eval $(call block_stages,subbank,,,))
+$(eval $(call block_stages,bank,$(SUBBANK_VIEWS),$(BUILD)/subbank/subbank.lef,$(BUILD)/subbank/6_final.gds))
 
-# the sub-bank's timing views come from its finished layout, one corner a
-# session and from an SDC without drivers (PORT_DRIVERS=0)
-$(BUILD)/subbank/subbank_ss.lib $(BUILD)/subbank/subbank_ff.lib:
-	@echo "$@: the sub-bank's timing views are written by its finishing stages, which are not in the flow yet" >&2
-	@exit 1
+$(BUILD)/subbank/subbank.lef: $(BUILD)/subbank/6_final.odb
+	@test -f $@ || { echo "$@: the sub-bank's finish stage wrote no abstract" >&2; exit 1; }
+
+# the sub-bank's timing views, one corner a session and from an SDC without
+# drivers (PORT_DRIVERS=0)
+$(BUILD)/subbank/subbank_%.lib: $(BUILD)/subbank/6_final.odb $(BUILD)/subbank/6_final.spef flow/lib/views.tcl
+	BLOCK=subbank CORNER=$* PORT_DRIVERS=0 $(OPENROAD) -log $(BUILD)/subbank/logs/views_$*.log flow/lib/views.tcl
+
+views-subbank: $(SUBBANK_VIEWS) $(BUILD)/subbank/6_final.gds
 
 synth: $(foreach block,$(BLOCKS),synth-$(block))
 floorplan: $(foreach block,$(BLOCKS),floorplan-$(block))
 pdn: $(foreach block,$(BLOCKS),pdn-$(block))
 place: $(foreach block,$(BLOCKS),place-$(block))
+cts: $(foreach block,$(BLOCKS),cts-$(block))
 groute: $(foreach block,$(BLOCKS),groute-$(block))
+route: $(foreach block,$(BLOCKS),route-$(block))
+final: $(foreach block,$(BLOCKS),final-$(block))
 
 FORCE:
 
@@ -94,10 +140,75 @@ FORCE:
 bench:
 	$(SIGNOFF) run signoff/bank.toml -D build=$(BUILD) --only lock,design,bench -j $(THREADS)
 
+# the project's own checks
+# four-state simulation of the top, then the same check on a register left
+# without reset, which must fail (exit status 1)
+four-state:
+	tests/four_state/run.sh
+	tests/four_state/run.sh tests/cases/rvalid_without_reset.patch; test $$? -eq 1
+
+# scan shift through all 28 chains of the final netlists, then the same run
+# with two flops of a sub-bank chain swapped, which must fail (exit status 1)
+scan-sim: $(BUILD)/bank/6_final.odb $(BUILD)/subbank/6_final.odb
+	tests/scan_shift/run.sh
+	$(OPENROAD) tests/cases/swapped_scan_flops.tcl
+	SUBBANK_DB=$(BUILD)/scan_sim/swapped_scan_flops.odb SUBBANK_REPORTS=$(BUILD)/subbank/reports \
+	  SCAN_SIM_DIR=$(BUILD)/scan_sim/swapped tests/scan_shift/run.sh; test $$? -eq 1
+
+# flat timing across both levels, four sessions (two modes, two corners)
+flat-timing: $(BUILD)/subbank/6_final.spef $(BUILD)/bank/6_final.spef
+	checks/flat_timing.sh
+
+# skew and insertion per level and corner, the sub-bank first, since the
+# top's table compares its early feed with the sub-bank's insertion
+clock-check: $(BUILD)/subbank/6_final.spef $(BUILD)/bank/6_final.spef
+	@mkdir -p $(BUILD)/checks/logs
+	@failed=0; for block in subbank bank; do for corner in ss ff; do \
+	  BLOCK=$$block CORNER=$$corner $(OPENROAD) -log $(BUILD)/checks/logs/clock_tree_$${block}_$$corner.log \
+	    checks/clock_tree.tcl || failed=$$((failed + 1)); \
+	done; done; test $$failed -eq 0
+
+# utilization, channels, SLVT share, outline, pin edges and the latency table
+targets-check: $(BUILD)/subbank/6_final.odb $(BUILD)/bank/6_final.odb
+	@mkdir -p $(BUILD)/checks/logs
+	$(OPENROAD) -log $(BUILD)/checks/logs/targets.log checks/targets.tcl
+
+# the IR drop of both levels added, read from the full sign-off runs, each of
+# which empties its own folder first
+ir-split:
+	tclsh checks/ir_split.tcl
+
+# sign-off of both levels from a clean checkout, the sub-bank first, then the
+# project's own checks; every step runs, and the target fails if any failed
+SIGNOFF_STEPS := signoff-subbank signoff-bank ir-split four-state scan-sim flat-timing clock-check targets-check
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== signoff $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# OPEN exits 0, so the verdict line itself is read: only PASS passes
+define signoff_level
+	@mkdir -p $(BUILD)/logs
+	$(SIGNOFF) run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS) 2>&1 | tee $(BUILD)/logs/signoff_$(1).log
+	@tail -n 1 $(BUILD)/logs/signoff_$(1).log | grep -q "SIGNOFF PASS"
+endef
+
+signoff-subbank: final-subbank views-subbank
+	$(call signoff_level,subbank)
+
+signoff-bank: final-bank
+	$(call signoff_level,bank)
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+
 # continuous integration
 # every step runs, but those that read the placed sub-bank are counted as
 # failed without a second attempt once its flow has failed
-CI_STEPS := bench flow-subbank layout-subbank early-subbank early-bank floorplan-check
+CI_STEPS := bench four-state flow-subbank layout-subbank early-subbank early-bank floorplan-check
 CI_PLACED := layout-subbank early-subbank floorplan-check
 
 ci:
@@ -117,6 +228,8 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: $(foreach step,$(CI_STEPS),ci-$(step))
+
+ci-four-state: four-state
 
 ci-bench:
 	$(SIGNOFF) run signoff/bank.toml -D build=$(BUILD) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-bench

@@ -27,7 +27,37 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "bank_tb",
+    "files": [
+      "rtl/bank.sv",
+      "rtl/bank_axi_slave.sv",
+      "rtl/bank_fill_encoder.sv",
+      "rtl/bank_issue.sv",
+      "rtl/bank_mesh_station.sv",
+      "rtl/bank_register_file.sv",
+      "rtl/bank_request_buffer.sv",
+      "rtl/bank_return.sv",
+      "rtl/reset_sync.sv",
+      "model/macros/fakeram7_64x256.sv",
+      "model/macros/fakeram7_64x28.sv",
+      "model/bank_ecc_pkg.sv",
+      "model/bank_storage_pkg.sv",
+      "model/register_file_pkg.sv",
+      "model/bank_model_pkg.sv",
+      "tb/return_scoreboard_pkg.sv",
+      "tb/bank_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "instance": "dut.u_subbank0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "seconds": 5,
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/spec.rst",
   "model": null,
   "macros": [

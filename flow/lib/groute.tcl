@@ -1,6 +1,14 @@
 source flow/lib/setup.tcl
-load_database 4_place
+load_database 5_cts
+
+# scan flops may be resized from here on; the SDF cells stay out of synthesis only
+set dont_use_cells [lsearch -all -inline -not $dont_use_cells SDF*]
+unset_dont_use [get_lib_cells SDF*]
+source flow/$block_name/clock.tcl
+set ::clock_tree_built 1
 read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 
 # capacity kept for detailed routing's pin access and vias
 foreach {layers adjustment} $routing_adjustments {
@@ -13,29 +21,65 @@ file delete $congestion_report
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
 
 # overflow from the router's congestion report, which lists every overflowing gcell
-set overflow 0
-set gcells 0
-if {[file exists $congestion_report]} {
-  set channel [open $congestion_report]
-  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
-    incr overflow $count
-    incr gcells
+proc route_overflow {congestion_report} {
+  set overflow 0
+  set gcells 0
+  if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+      incr overflow $count
+      incr gcells
+    }
+    close $channel
   }
-  close $channel
+  return [list $overflow $gcells]
 }
-
-# reports
+lassign [route_overflow $congestion_report] overflow gcells
 estimate_parasitics -global_routing
 set report $report_dir/5_groute.txt
 set channel [open $report w]
-puts $channel "global route overflow: $overflow in $gcells gcells"
+puts $channel "global route overflow before repair: $overflow in $gcells gcells"
 close $channel
 report_wns -max >> $report
 report_tns -max >> $report
 report_worst_slack -min >> $report
-report_checks -path_delay max -scenes ss -format full_clock_expanded >> $report
+
+# repair on the routed wires
+# the detours around the channels' mouths add wire that placement's estimate
+# didn't see, so the long nets are buffered again and the paths repaired
+# with the routes' own parasitics, then rerouted incrementally
+global_route -start_incremental
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [get_lib_cells $dont_use_cells]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement
+global_connect
+file delete $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion -verbose
+
+# the kit's LEFs carry no antenna rules, so there is no antenna repair
+check_placement -verbose
+
+# reports
+lassign [route_overflow $congestion_report] overflow gcells
+estimate_parasitics -global_routing
+set channel [open $report a]
+puts $channel "global route overflow after repair: $overflow in $gcells gcells"
+close $channel
+report_design_area >> $report
+report_wns -max >> $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -scenes ss -group_path_count 3 -format full_clock_expanded >> $report
+report_checks -path_delay min -scenes ff -group_path_count 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 write_db $build_dir/5_groute.odb
+write_guides $build_dir/5_groute.guide
 
 # layout and congestion pictures, drawn offscreen in this session, which
 # holds the router's usage

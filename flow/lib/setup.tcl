@@ -33,10 +33,10 @@ proc read_physical_views {} {
 }
 
 # the cell libraries go first, so that SDC units are ps and fF
-proc read_timing_views {} {
+proc read_timing_views {{corners {ss ff}}} {
   source $::platform_dir/liberty_suppressions.tcl
-  define_corners ss ff
-  foreach corner {ss ff} {
+  define_corners {*}$corners
+  foreach corner $corners {
     set process [string toupper $corner]
     foreach vt {LVT SLVT} {
       foreach group {AO INVBUF OA SIMPLE SEQ} {

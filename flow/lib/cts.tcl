@@ -1,0 +1,73 @@
+source flow/lib/setup.tcl
+load_database 4_place
+
+# scan flops may be resized from here on; the SDF cells stay out of synthesis only
+set dont_use_cells [lsearch -all -inline -not $dont_use_cells SDF*]
+unset_dont_use [get_lib_cells SDF*]
+read_sdc $func_sdc
+
+# stitched chains and port buffers
+# the stitch's odb edits are in the netlist that this session read, so its
+# wires get their first electrical repair here. scan_en is left free, as in
+# placement, so that its buffers and the chains' hold paths are repaired too.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_design
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [get_lib_cells $dont_use_cells]
+detailed_placement
+
+# the block's clock plan: macro clock pins held off the tree builder
+source flow/$block_name/clock.tcl
+clock_off_tree
+
+# register tree
+# without dummy loads, whose inverter the tree builder found no master for (CTS-0118)
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+clock_on_tree
+repair_clock_nets
+detailed_placement
+global_connect
+
+# constraints again with the tree built, so that port budgets count from the
+# registers' mean clock arrival at each corner
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# timing repair, LVT first
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [get_lib_cells $dont_use_cells]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+set report $report_dir/5_cts.txt
+report_design_area > $report
+report_wns -max >> $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_clock_min_period >> $report
+report_checks -path_delay max -scenes ss -group_path_count 3 -format full_clock_expanded >> $report
+report_checks -path_delay min -scenes ff -group_path_count 3 -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+set cells [get_cells *]
+set slvt [get_cells -filter "ref_name =~ *_ASAP7_75t_SL" *]
+set channel [open $report a]
+puts $channel "SLVT cells: [llength $slvt] of [llength $cells]"
+close $channel
+
+write_db $build_dir/5_cts.odb
