@@ -8,6 +8,9 @@ through it, recomputed its budgets and reported only faults that they could
 show. The plan was then fixed, and findings R1 to R11 record the result.
 The port rules were reviewed in the same way once the order, abandon and
 repair rules had been written, and findings R12 to R14 record that round.
+R15 is a change to the sub-bank floorplan that the global route called for
+during implementation. It is recorded here and has not yet had a review of
+its own.
 
 Each row gives the failing case, its severity, the fix, and the test or run
 that covers it. The status column gives the outcome on the commit that the README names.
@@ -184,3 +187,15 @@ that covers it. The status column gives the outcome on the commit that the READM
      - bench run test=repair, pointers changed under the rule between
        traffic phases on every way, every line read back clean
      - passed
+   * - R15
+     - With pairs 3 and 4 of the right stack in the plan's rows, pair 3 in the
+       top row, the right channel's mouth carried the write bus, both right
+       chunks, the shift to chunk 2 and the merged left chunks, more than its
+       vertical tracks, and the sub-bank's global route overflowed.
+     - medium
+     - Pairs 4 and 3 stand in the right stack's bottom rows and the check
+       macros above pair 3, so the top of the right stack opens onto the
+       port band, where the right side's correctors and the beat merge are
+       placed.
+     - global route of the sub-bank, zero overflow
+     - open, awaiting review

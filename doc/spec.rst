@@ -804,18 +804,28 @@ Clock trees
 Both clock pins enter on the south edge near sb1, and their wires cross sb1
 on M7 to roots at the spine centre.
 
-- The sub-bank has one ``clk`` tree. The SRAM clock pins are leaves of the
-  register tree and are balanced with the registers, so the paths into and
-  out of the macros see no planned skew.
+- The sub-bank has one ``clk`` tree, with the line register's gated branch
+  below ``u_line_gate``. The SRAM clock pins are leaves of the register tree
+  and are balanced with the registers, so the paths into and out of the
+  macros see no planned skew. The tree builder would put the macros on a
+  tree of their own, so their clock pins are held off the net while the tree
+  is built, and each then joins the ungated register leaf nearest it.
 - The top's ``clk`` tree feeds each sub-bank's clock pin early by the
   sub-bank's own insertion delay, so that the sub-bank's registers see the
-  clock at the same time as the top's registers. All six placements use the
-  same hardened sub-bank and so the same insertion delay.
-- The ``axi_clk`` tree has the same insertion at its registers as the core
-  registers, about 400 ps (the early feed to the sub-banks plus their own
-  tree). The project's own script measures the skew between the two trees at
-  SS and FF, because paths between the AXI slave and the register file have
-  little hold margin otherwise.
+  clock at the same time as the top's registers. The tree builder reads that
+  delay from the sub-bank's timing view (its clock-tree-path arcs). All six
+  placements use the same hardened sub-bank and so the same insertion delay.
+- The ``axi_clk`` tree has the same mean insertion at its registers as the
+  core registers. Its own tree is short, so buffers at its root add the
+  difference at the slow corner, to within one buffer. The project's own
+  script measures the skew between the two trees at SS and FF, because paths
+  between the AXI slave and the register file have little hold margin
+  otherwise.
+- At the top, the tree's taps often fall on a sub-bank. They are placed
+  without regard to the sub-banks and legalized to the nearest row, and long
+  branches are buffered every 50 um, because a tap moved around the
+  sub-banks as an obstruction landed in the south band, 190 um from the
+  spine's registers that it fed.
 
 Flat timing across both levels is closed with extracted parasitics.
 

@@ -4,6 +4,12 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 16
 set clock_cluster_diameter 30
 
+# the tree's taps fall on the sub-banks; moved around them as obstructions,
+# a tap over the spine was put in the south band and its wire back to the
+# spine's leaves took 330 ps, so the taps are placed freely and legalized to
+# the nearest row, and long branches are buffered every 50 um
+set clock_tree_options {-no_obstruction_aware -distance_between_buffers 50 -branching_point_buffers_distance 50}
+
 # repair margins over sign-off's extraction
 set setup_margin 10
 set hold_margin 10

@@ -26,7 +26,7 @@ clock_off_tree
 # without dummy loads, whose inverter the tree builder found no master for (CTS-0118)
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -dont_use_dummy_load
+  -sink_clustering_max_diameter $clock_cluster_diameter -dont_use_dummy_load {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 clock_on_tree
 repair_clock_nets

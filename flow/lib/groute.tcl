@@ -21,55 +21,30 @@ file delete $congestion_report
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
 
 # overflow from the router's congestion report, which lists every overflowing gcell
-proc route_overflow {congestion_report} {
-  set overflow 0
-  set gcells 0
-  if {[file exists $congestion_report]} {
-    set channel [open $congestion_report]
-    foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
-      incr overflow $count
-      incr gcells
-    }
-    close $channel
+set overflow 0
+set gcells 0
+if {[file exists $congestion_report]} {
+  set channel [open $congestion_report]
+  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+    incr overflow $count
+    incr gcells
   }
-  return [list $overflow $gcells]
+  close $channel
 }
-lassign [route_overflow $congestion_report] overflow gcells
 estimate_parasitics -global_routing
 set report $report_dir/5_groute.txt
 set channel [open $report w]
-puts $channel "global route overflow before repair: $overflow in $gcells gcells"
+puts $channel "global route overflow: $overflow in $gcells gcells"
 close $channel
-report_wns -max >> $report
-report_tns -max >> $report
-report_worst_slack -min >> $report
 
-# repair on the routed wires
-# the detours around the channels' mouths add wire that placement's estimate
-# didn't see, so the long nets are buffered again and the paths repaired
-# with the routes' own parasitics, then rerouted incrementally
-global_route -start_incremental
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use [get_lib_cells $dont_use_cells]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-detailed_placement
-global_connect
-file delete $congestion_report
-global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion -verbose
+# no repair on the routed wires: in the sub-bank, repair_design and
+# repair_timing on the global route's parasitics put their buffers in the
+# full channels, and the incremental route then stopped with GRT-0232
 
 # the kit's LEFs carry no antenna rules, so there is no antenna repair
 check_placement -verbose
 
 # reports
-lassign [route_overflow $congestion_report] overflow gcells
-estimate_parasitics -global_routing
-set channel [open $report a]
-puts $channel "global route overflow after repair: $overflow in $gcells gcells"
-close $channel
 report_design_area >> $report
 report_wns -max >> $report
 report_tns -max >> $report

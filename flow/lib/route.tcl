@@ -1,17 +1,21 @@
 source flow/lib/setup.tcl
 load_database 5_groute
 
-# fill ahead of routing, so that the router sees the decaps' rails
-set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fill ahead of routing, so that the router sees the decaps' rails; each
+# gap takes the fill of its neighbours' threshold voltage
+set fill_masters {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
 filler_placement $fill_masters
 check_placement -verbose
 global_connect
 
 # detailed route
 set drc_report $report_dir/5_route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $drc_report -verbose 1
 
 set violations 0
 if {[file exists $drc_report]} {

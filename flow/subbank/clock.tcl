@@ -5,6 +5,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 16
 set clock_cluster_diameter 30
+set clock_tree_options {}
 
 # repair margins over sign-off's extraction
 set setup_margin 10
