@@ -15,34 +15,50 @@ each 33 um channel, way B east of it, the check macros in the right stack next t
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints and the flow through placement
-exist at full size at both levels; clock trees, routing, GDS and the full `signoff` run do not yet.
-Figures below come from commit `9a6e72e` unless a row names another run.
+The design is **not signed off**. Both levels have a clock tree and a global route. The sub-bank's detailed
+route, GDS and `signoff` run are the first pass through the whole flow, recorded in
+`runs/clock-route-first.rst`. The top's detailed route ran 71 minutes through its first iteration
+(12,894 violations) and was stopped, so the top has no GDS or `signoff` run yet. RTL freeze is not declared, because the sub-bank's routed timing
+calls for a change to its channels or its RTL (see below). Figures come from the runs that the table names, on
+the flow of commit `6a79cd7` (RTL of `0ceef1b`, unchanged since).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| First-beat latency, every sub-bank and port | at most 8, all equal | 8 on all 12, spread 0 | bench `+test=latency` (`signoff --only bench`) |
+| First-beat latency, every sub-bank and port | at most 8, all equal | 8 on all 12, spread 0 | bench `+test=latency` (`signoff --only bench`), `checks/targets.tcl` |
 | Return port rate, ports on different sub-banks | 1 beat per cycle | 1.000 and 1.000 | bench `+test=workload` |
-| Mutants caught | 26 of 30, 14 of 20 in control | passed both bars | `signoff --only mutants` |
-| Core clock, sub-bank | 889 ps at SS, 27 ps uncertainty, 5% OCV | placed WNS 0 ps, TNS 0 ps, worst hold +0.1 ps (ideal clocks) | CI flow, `4_place.odb` |
-| Core clock, top | 889 ps at SS | placed WNS -310 ps, TNS -5103 ps (ideal clocks, no timing repair yet): a scan chain end and a mesh output | `make place-bank` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control | `signoff --only mutants` |
+| Coverage of the bench's 12 runs | 90% of lines and branches | 94.66% of lines, 98.43% of branches | `signoff --only coverage` |
+| Four-state simulation, control outputs after reset | never unknown | none unknown over 550 cycles; fails as it should without the AXI read valid's reset | `make four-state` |
+| Scan shift through the 28 chains | every chain | all 28 pass (686, 685, 738 and 70 flops), on the placed netlists | `tests/scan_shift/run.sh` |
+| Core clock, sub-bank, after the clock tree | 889 ps at SS, 27 ps uncertainty, 5% OCV | WNS -9.8 ps, TNS -9.8 ps, hold +7.3 ps (placement parasitics) | `make cts-subbank` |
+| Core clock, sub-bank, at global route | as above | WNS -1115 ps, TNS -541,562 ps, hold -392 ps: detoured clock and data wires in the full channels | `make groute-subbank` |
+| Core clock, sub-bank, routed and extracted (OpenRCX) | as above | setup WNS 0 ps, TNS 0 ps; hold -61.1 ps at FF (scan hops from the gated line clock's branch into the ungated tree) | `make final-subbank` |
+| Sub-bank global-route overflow (review R1) | 0 | 0 after 21 extra router iterations | `make groute-subbank` |
+| Sub-bank detailed route | no violation | 10 violations left after 2 h 07 min at 8 threads | `make route-subbank` |
+| Core clock, top, after the clock tree | 889 ps at SS | WNS -167 ps, hold +4.3 ps, on the sub-bank's clock-tree views | top clock-tree stage |
+| Core clock, top, at global route | 889 ps at SS | WNS -230 ps, TNS -19,179 ps, hold -95 ps, overflow 0 | top global route |
 | Sub-bank starting utilization | 53% | 52.95% | CI flow, floorplan report |
-| Sub-bank global-route overflow (review R1) | 0 | 0 after 19 extra router iterations (M2 40%, M3 50%, M4 36%, M5 31% used), but WNS -589 ps at global route from detoured wires | `make groute-subbank` |
-| SLVT share | at most 25% of cells | 0 of 21,079 placed sub-bank cells, 0 of 22,384 at the top | CI flow |
-| Sub-bank cells | about 24,000 | 14,978 at synthesis, 21,079 placed | CI flow |
-| Top cells | about 14,000 | 11,070 at synthesis (six sub-bank instances included), 22,384 placed | CI flow |
-| Outline | 1.5 : 1, channels at most 12 um | 637.48 x 424.98 um (1.500), channels 11.96 um, spine 55.3 um | flow/bank/floorplan.tcl |
-| Hold at SS and FF, flat timing across both levels | no violation | not run (no clock tree) | |
-| Static IR drop | 3% (0.5% sub-bank, 2.5% top) | not run (no routed layout) | |
-| DRC, LVS, antennas | no marker beyond a stock block's | not run | |
+| SLVT share | at most 25% of cells | 0 of 23,709 sub-bank cells after the clock tree | `make cts-subbank` |
+| Sub-bank cells | about 24,000 | 14,978 at synthesis, 23,709 after the clock tree | |
+| Top cells | about 14,000 | 11,064 at synthesis (six sub-bank instances included) | `make synth-bank` |
+| Outline | 1.5 : 1, channels at most 12 um | 637.48 x 424.98 um (1.500), channels 11.96 um, spine 55.3 um | `checks/targets.tcl` |
+| Flat timing across both levels | no violation | not run on extracted parasitics (no routed top) | `checks/flat_timing.sh` |
+| Static IR drop | 3% (0.5% sub-bank, 2.5% top) | not run at the top | |
+| DRC, LVS | no marker beyond a stock block's | see the sub-bank's `signoff` row | |
 
-`signoff/pending` lists every miss with its figure. Open work, in order: clock trees (SRAM clock pins on the
-register tree, the `axi_clk` tree matched to the core registers), timing repair, routing, GDS and the sub-bank's
-views, the top on those views, the full `signoff` run at both levels, flat timing across the levels, the scan
-shift simulation, the four-state simulation, coverage and RTL freeze.
+`signoff/pending` lists every miss with its figure. The sub-bank's two 33 um channels carry the correctors,
+the way OR and the write buses, and its global route reaches zero overflow only by detours through them. On the
+global route's estimate, a leaf wire of the gated line clock took 440 ps and two data wires 282 and 364 ps, and
+repair on those parasitics filled the channels further until the incremental route stopped (GRT-0232). The
+routed and extracted layout reads far better (setup met, hold -61 ps), so the estimate, not the layout, was
+the larger part of that miss. Still, the channels are the cause of the slow route and its 10 remaining
+violations: the next steps are more routing room at the channel mouths (a per-stack beat merge in the RTL, or
+wider channels for the same 53%) and a hold ECO on the routed database. At the top, the scan inputs that go straight to a far sub-bank's chain miss the functional 400 ps
+budget (about -157 ps), and the request inputs to the issue logic miss by up to -167 ps after the tree.
 
 The SRAM Liberty views are typical-only, with a clock-to-output of 218 ps and 50 ps setup and hold,
-so every timing figure that includes an SRAM pin is an estimate.
+so every timing figure that includes an SRAM pin is an estimate. The top's figures rest on the sub-bank's
+timing views written from its clock-tree database, not from its routed one, and are estimates too.
 
 ## Layout of the repository
 
@@ -56,19 +72,23 @@ so every timing figure that includes an SRAM pin is an estimate.
 | `flow/` | the Tcl flow: `flow/lib/` stage scripts, `flow/BLOCK/` setup, floorplan and power grid per block |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | run table and records |
-| `tests/` | the floorplan check, the corrector-count simulation and their cases |
+| `tests/` | the floorplan check, the corrector-count simulation, the four-state and scan shift simulations, and their cases |
+| `checks/` | the own sign-off scripts: flat timing, clock trees, targets, IR split |
 
 ## Tools
 
 The project needs the installed `signoff` command (its sign-off: only SIGNOFF PASS is signed off), Yosys with
-`read_slang`, OpenROAD and OpenSTA, Verilator, GNU make and the ASAP7 platform of the flow scripts in
-`$FLOW_HOME/platforms/asap7`, read in place.
+`read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog 13, KLayout, GNU make and the ASAP7 platform of the
+flow scripts in `$FLOW_HOME/platforms/asap7`, read in place. The GDS is streamed by the flow's own
+`util/def2stream.py`.
 
 ## Use
 
-    make ci                  # the test command: bench and mutants, sub-bank through placement, early sign-off, floorplan check
+    make ci                  # the test command: bench and mutants, four-state simulation, sub-bank through placement,
+                             # early sign-off, floorplan check
     make place               # both levels through placement (THREADS=8 by default)
-    make groute-subbank      # global route of the sub-bank, with its layout and congestion pictures
+    make final               # both levels to GDS: clock tree, global and detailed route, finish, sub-bank views
+    make signoff             # both levels to GDS, signoff run at each, then the own checks; only SIGNOFF PASS passes
     make bench               # signoff run signoff/bank.toml --only lock,design,bench
     tests/run_correctors.sh  # the bench at CORRECTORS 2 and 3
 
