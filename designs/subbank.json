@@ -53,7 +53,18 @@
     ],
     "instance": "dut.u_subbank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=order",
+      "+test=repair",
+      "+test=ecc",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=reset_phase",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "seconds": 5,
     "timescale": "1ns/1ps"

@@ -105,33 +105,40 @@ The detailed route (8 threads) ran its full course of iterations in
 2 hours 7 minutes, the last 40 of them on stubborn tiles, and left 10
 violations. The finish stage wrote the database, DEF, netlist, abstract and
 OpenRCX SPEF, the GDS merged without error, and the two timing views were
-written in sessions of their own. On the extracted wires the setup paths
-meet, far better than the global route's estimate::
+written in sessions of their own.
 
-    wns max 0.00
-    tns max 0.00
-    worst slack min -61.10
+The finish stage's own report read setup as met and hold at -61 ps, but it
+had not read the SPEF back, so it timed the netlist without the extracted
+wires. The stage now reads its SPEF before reporting. Sign-off extracts
+afresh and confirms the global route's estimate::
 
-The hold misses are scan hops from a corrector's line register, on the
-gated line clock's branch (79 ps at FF), into chunk registers on the
-ungated tree (132 ps at FF), with no cell between QN and SI. They are the
-next ECO on the routed database, with delay cells on those SI pins.
+    fail setup/func/SS: -1.0951 ns, corrector[0].u_corrector.code[262]$_DFF_P_/QN
+         to chunk_data[199]$_DFF_P_/D; 1207 of 8235 endpoints miss
+    fail hold/func/SS: -0.30191 ns, chunk_data[745]$_DFF_P_/QN
+         to corrector[0].u_corrector.line[773]$_DFF_P_/SI; 532 of 8235 endpoints miss
+    fail slew/func/SS: 955 pins over; worst chunk_data[250]$_DFF_P_/D 1.342 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.11001 ns (at most 0.04445); 567 of 574 port registers over
+    fail slew/func/TT: 80.531 ps (at most 60), corrector[0].u_corrector.line[557]$_DFF_P_/CLK
+
+The hold misses are scan hops between the line register, on the gated line
+clock's branch, and the chunk registers on the ungated tree, with no cell
+between QN and SI.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Global route estimate
-     - Routed, OpenRCX
+     - Routed, sign-off's extraction
    * - WNS (ps)
      - -1115.0
-     - 0
-   * - TNS (ps)
-     - -541,562
-     - 0
+     - -1095.1
    * - Worst hold (ps)
      - -391.8
-     - -61.1
+     - -301.9
+   * - Setup endpoints missed
+     - not counted
+     - 1,207 of 8,235
    * - Router violations
      - not applicable
      - 10

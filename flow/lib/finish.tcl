@@ -18,6 +18,10 @@ if {$write_abstract} {
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 
+# the timer reads the extracted wires only from the SPEF, and without it
+# reported the unannotated netlist
+read_spef $build_dir/6_final.spef
+
 # reports on the extracted wires
 set report $report_dir/6_final.txt
 report_design_area > $report

@@ -32,7 +32,7 @@ the flow of commit `6a79cd7` (RTL of `0ceef1b`, unchanged since).
 | Scan shift through the 28 chains | every chain | all 28 pass (686, 685, 738 and 70 flops), on the placed netlists | `tests/scan_shift/run.sh` |
 | Core clock, sub-bank, after the clock tree | 889 ps at SS, 27 ps uncertainty, 5% OCV | WNS -9.8 ps, TNS -9.8 ps, hold +7.3 ps (placement parasitics) | `make cts-subbank` |
 | Core clock, sub-bank, at global route | as above | WNS -1115 ps, TNS -541,562 ps, hold -392 ps: detoured clock and data wires in the full channels | `make groute-subbank` |
-| Core clock, sub-bank, routed and extracted (OpenRCX) | as above | setup WNS 0 ps, TNS 0 ps; hold -61.1 ps at FF (scan hops from the gated line clock's branch into the ungated tree) | `make final-subbank` |
+| Core clock, sub-bank, routed, sign-off's extraction | as above | setup -1095 ps at SS (1,207 endpoints), hold -302 ps (scan hops between the line register and the chunk registers) | `signoff run signoff/subbank.toml` |
 | Sub-bank global-route overflow (review R1) | 0 | 0 after 21 extra router iterations | `make groute-subbank` |
 | Sub-bank detailed route | no violation | 10 violations left after 2 h 07 min at 8 threads | `make route-subbank` |
 | Core clock, top, after the clock tree | 889 ps at SS | WNS -167 ps, hold +4.3 ps, on the sub-bank's clock-tree views | top clock-tree stage |
@@ -49,11 +49,11 @@ the flow of commit `6a79cd7` (RTL of `0ceef1b`, unchanged since).
 `signoff/pending` lists every miss with its figure. The sub-bank's two 33 um channels carry the correctors,
 the way OR and the write buses, and its global route reaches zero overflow only by detours through them. On the
 global route's estimate, a leaf wire of the gated line clock took 440 ps and two data wires 282 and 364 ps, and
-repair on those parasitics filled the channels further until the incremental route stopped (GRT-0232). The
-routed and extracted layout reads far better (setup met, hold -61 ps), so the estimate, not the layout, was
-the larger part of that miss. Still, the channels are the cause of the slow route and its 10 remaining
-violations: the next steps are more routing room at the channel mouths (a per-stack beat merge in the RTL, or
-wider channels for the same 53%) and a hold ECO on the routed database. At the top, the scan inputs that go straight to a far sub-bank's chain miss the functional 400 ps
+repair on those parasitics filled the channels further until the incremental route stopped (GRT-0232). Sign-off's
+own extraction of the routed sub-bank confirms the miss (-1095 ps on the same path, 955 pins over the 320 ps
+slew limit). The channels are the cause of the timing, the slow route and its 10 remaining violations: the
+next steps are more routing room at the channel mouths (a per-stack beat merge in the RTL, or wider channels
+for the same 53%), repair at global route once there is room, and a hold ECO on the routed database. At the top, the scan inputs that go straight to a far sub-bank's chain miss the functional 400 ps
 budget (about -157 ps), and the request inputs to the issue logic miss by up to -167 ps after the tree.
 
 The SRAM Liberty views are typical-only, with a clock-to-output of 218 ps and 50 ps setup and hold,
