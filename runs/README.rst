@@ -2,9 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow at the commit it names. Timing is at SS
-with ideal clocks, 27 ps uncertainty and 5% derates, from the stage's own
-report. Hold is the worst hold slack in the same report. Area is the
-standard-cell area without macros.
+with 27 ps uncertainty and 5% derates, from the stage's own report, with
+ideal clocks before the clock tree and propagated clocks after it. The
+sub-bank's routed row is from sign-off's own extraction. Hold is the worst
+hold slack in the same report. Area is the standard-cell area without
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +81,26 @@ standard-cell area without macros.
      - not run
      - not run
      - not read
+   * - sub-bank first pass
+     - 6a79cd7
+     - subbank
+     - GDS, signoff
+     - -1095.1
+     - not read
+     - -301.9
+     - 0
+     - 10
+     - not read
+   * - top first pass
+     - 6a79cd7
+     - bank
+     - global route
+     - -230.3
+     - -19,179
+     - -94.9
+     - 0
+     - not run
+     - not read
 
 Records
 -------
@@ -86,3 +108,4 @@ Records
 - `First synthesis and the corrector count <synthesis-first-counts.rst>`_
 - `Corrector flag path and bench elaboration time <ecc-flag-table.rst>`_
 - `Sub-bank and top placement <placement-first.rst>`_
+- `First pass through the clock tree and routing <clock-route-first.rst>`_

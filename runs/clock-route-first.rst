@@ -142,3 +142,22 @@ between QN and SI.
    * - Router violations
      - not applicable
      - 10
+
+Sub-bank sign-off run
+---------------------
+
+``signoff run signoff/subbank.toml`` on the routed sub-bank took 21
+minutes at 8 threads and ended::
+
+    SIGNOFF FAIL subbank (not signed off): 19 passed; failed: coverage,
+    mutants, routing, ir, slack, clocks, electrical, record
+
+DRC, LVS, placement, grid, macros, equivalence, crossings, gate simulation,
+power and the constraint checks pass. Besides the timing above, the static
+drop reads 1.04% on both rails at ``u_check_b0`` against the sub-bank's
+0.5% share, the router's checker finds 10 M4 spacing markers at the
+``read_data[0]`` pins of vertically abutting macros, and the port registers
+sit up to 110 ps from the mean clock arrival against 44 ps. The sub-bank's
+bench had only the workload run, so coverage (82.8% of lines) and mutants
+(20 of 30) were measured on that run alone; it now runs all twelve. The
+record check has no row yet in ``runs/signoff.csv``.

@@ -43,8 +43,10 @@ the flow of commit `6a79cd7` (RTL of `0ceef1b`, unchanged since).
 | Top cells | about 14,000 | 11,064 at synthesis (six sub-bank instances included) | `make synth-bank` |
 | Outline | 1.5 : 1, channels at most 12 um | 637.48 x 424.98 um (1.500), channels 11.96 um, spine 55.3 um | `checks/targets.tcl` |
 | Flat timing across both levels | no violation | not run on extracted parasitics (no routed top) | `checks/flat_timing.sh` |
-| Static IR drop | 3% (0.5% sub-bank, 2.5% top) | not run at the top | |
-| DRC, LVS | no marker beyond a stock block's | see the sub-bank's `signoff` row | |
+| Static IR drop | 3% (0.5% sub-bank, 2.5% top) | sub-bank 1.04% on VDD and VSS at `u_check_b0`; top not run | `signoff run signoff/subbank.toml` |
+| DRC, LVS, sub-bank | no marker beyond a stock block's | DRC and LVS pass; 10 router spacing markers on M4 at abutting macro pins | `signoff run signoff/subbank.toml` |
+| `signoff`, sub-bank | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; coverage, mutants, routing, ir, slack, clocks, electrical and record fail, each in `signoff/pending` | `signoff run signoff/subbank.toml` |
+| `signoff`, top | SIGNOFF PASS | not run (no routed top) | |
 
 `signoff/pending` lists every miss with its figure. The sub-bank's two 33 um channels carry the correctors,
 the way OR and the write buses, and its global route reaches zero overflow only by detours through them. On the
