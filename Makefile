@@ -126,7 +126,7 @@ PYTHON_EXE ?= python3
 
 # the top places and times the sub-bank by its finished views
 SUBBANK_VIEWS := $(BUILD)/subbank/subbank.lef $(BUILD)/subbank/subbank_ss.lib $(BUILD)/subbank/subbank_tt.lib \
-  $(BUILD)/subbank/subbank_ff.lib
+  $(BUILD)/subbank/subbank_ff.lib $(BUILD)/subbank/port_latency_ss.tcl
 
 $(eval $(call block_stages,subbank,,,))
 $(eval $(call block_stages,bank,$(SUBBANK_VIEWS),$(BUILD)/subbank/subbank.lef,$(BUILD)/subbank/6_final.gds))
@@ -138,6 +138,11 @@ $(BUILD)/subbank/subbank.lef: $(BUILD)/subbank/6_final.odb
 # drivers (PORT_DRIVERS=0)
 $(BUILD)/subbank/subbank_%.lib: $(BUILD)/subbank/6_final.odb $(BUILD)/subbank/6_final.spef flow/lib/views.tcl
 	BLOCK=subbank CORNER=$* PORT_DRIVERS=0 $(OPENROAD) -log $(BUILD)/subbank/logs/views_$*.log flow/lib/views.tcl
+
+# the mean clock latency of the registers at the sub-bank's pins, which the
+# top's tree allows for
+$(BUILD)/subbank/port_latency_%.tcl: $(BUILD)/subbank/6_final.odb $(BUILD)/subbank/6_final.spef flow/lib/port_latency.tcl
+	BLOCK=subbank CORNER=$* $(OPENROAD) -log $(BUILD)/subbank/logs/port_latency_$*.log flow/lib/port_latency.tcl
 
 views-subbank: $(SUBBANK_VIEWS) $(BUILD)/subbank/6_final.gds
 

@@ -28,8 +28,67 @@ proc clock_off_tree {} {
 set axi_delay_cell BUFx4_ASAP7_75t_L
 set axi_delay_limit 60
 
+# sub-bank clock pins
+# the tree builder feeds each sub-bank's clock pin early by the latest
+# register latency in its view (max_clock_tree_path), which belongs to the
+# sub-bank's gated line register, far from its pins. The registers behind
+# its pins sit earlier (flow/lib/port_latency.tcl measures their mean), so
+# fed by the latest latency, the top's registers would come out late of
+# them and miss hold on the return paths. Delay buffers in front of each
+# clock pin bring its arrival to the core registers' mean less the port
+# registers' mean latency, at the slow corner. A pin that the tree feeds
+# later than that is reported, since no buffer can make it earlier.
+set feed_delay_cell BUFx4_ASAP7_75t_L
+set feed_delay_limit 30
+
+# midway between early and late at one corner, in ps
+proc pin_clock_arrival {pin clock corner} {
+  # the property brings the pin's arrivals up to date after an edit
+  get_property [get_pins $pin] arrival_max_rise
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $times $clock $corner]} {
+    error "clock: no propagated $clock arrival at $pin"
+  }
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+proc feed_subbanks {} {
+  uplevel #0 [list source $::block_port_latency]
+  set port_latency $::port_latency(subbank,ss)
+  estimate_parasitics -placement
+  set core [mean_clock_arrival clk ss]
+  set target [expr {$core - $port_latency}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set arrival [pin_clock_arrival $name/clk clk ss]
+    set added 0
+    set step 0.0
+    while {$target - $arrival > $step / 2} {
+      if {$added == $::feed_delay_limit} {
+        error [format "clock: %s/clk still %.1f ps early after %d buffers" $name [expr {$target - $arrival}] $added]
+      }
+      insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $::feed_delay_cell -location [list $x $y] \
+        -buffer_name ${name}_clk_delay_$added -net_name ${name}_clk_delay_net_$added
+      incr added
+      estimate_parasitics -placement
+      set before $arrival
+      set arrival [pin_clock_arrival $name/clk clk ss]
+      set step [expr {$arrival - $before}]
+    }
+    puts [format "clock: %s/clk %d buffers, arrival %.1f ps against %.1f (core mean %.1f less port latency %.1f)%s" \
+      $name $added $arrival $target $core $port_latency [expr {$arrival > $target + 10 ? ", late" : ""}]]
+  }
+}
+
 proc clock_on_tree {} {
   set ::clock_tree_built 1
+  feed_subbanks
   set port [[ord::get_db_block] findBTerm axi_clk]
   set box [$port getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]

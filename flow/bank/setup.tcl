@@ -43,6 +43,10 @@ set block_lefs [list $build_root/subbank/subbank.lef]
 set block_libs [dict create ss [glob -nocomplain $build_root/subbank/subbank_ss.lib] \
   ff [glob -nocomplain $build_root/subbank/subbank_ff.lib]]
 
+# the mean clock latency of the registers at the sub-bank's pins, which the
+# top's tree allows for (flow/lib/port_latency.tcl)
+set block_port_latency $build_root/subbank/port_latency_ss.tcl
+
 # placement
 set place_density 0.60
 set write_abstract 0
