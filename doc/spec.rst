@@ -805,16 +805,26 @@ Both clock pins enter on the south edge near sb1, and their wires cross sb1
 on M7 to roots at the spine centre.
 
 - The sub-bank has one ``clk`` tree, with the line register's gated branch
-  below ``u_line_gate``. The SRAM clock pins are leaves of the register tree
-  and are balanced with the registers, so the paths into and out of the
-  macros see no planned skew. The tree builder would put the macros on a
-  tree of their own, so their clock pins are held off the net while the tree
-  is built, and each then joins the ungated register leaf nearest it.
+  below ``u_line_gate``. The line register lies in both channels, so the
+  layout gives its gate a copy (``u_line_gate.u_icg_east``) on the same
+  clock, enable and test enable for the east channel's half, and each gate
+  stands among its own registers; one gate between the channels left the
+  east half's leaves up to 95 um from their branch buffers. The SRAM clock
+  pins are leaves of the register tree and are balanced with the registers,
+  so the paths into and out of the macros see no planned skew. The tree
+  builder would put the macros on a tree of their own, so their clock pins
+  are held off the net while the tree is built, and each then joins the
+  ungated register leaf nearest it.
 - The top's ``clk`` tree feeds each sub-bank's clock pin early by the
-  sub-bank's own insertion delay, so that the sub-bank's registers see the
-  clock at the same time as the top's registers. The tree builder reads that
-  delay from the sub-bank's timing view (its clock-tree-path arcs). All six
-  placements use the same hardened sub-bank and so the same insertion delay.
+  latency of the sub-bank's port registers (the registers that capture from
+  its inputs or launch its outputs), so that they see the clock at the same
+  time as the top's registers. The tree builder would feed it early by the
+  latest register latency in the sub-bank's timing view (its clock-tree-path
+  arcs), which belongs to the line register, far from the pins; so the
+  flow measures the port registers' mean latency on the finished sub-bank
+  and delays each clock pin to the top registers' mean arrival less that
+  latency. All six placements use the same hardened sub-bank and so the
+  same latency.
 - The ``axi_clk`` tree has the same mean insertion at its registers as the
   core registers. Its own tree is short, so buffers at its root add the
   difference at the slow corner, to within one buffer. The project's own

@@ -84,9 +84,16 @@ foreach inst [$block getInsts] {
 }
 
 # snake order over the core in strips of a few flop pitches, cut into
-# chains of equal length
+# chains of equal length. The strips run across the block's logic: rows for
+# the top's horizontal spine, columns for the sub-bank's vertical channels
+# (scan_snake in the block's setup), so that a chain crosses between two
+# regions of logic once and not on every strip.
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set snake [expr {[info exists ::scan_snake] ? $::scan_snake : "rows"}]
+if {$snake ni {rows columns}} {
+  error "scan_stitch: scan_snake is $snake, not rows or columns"
+}
 set order [dict create]
 dict for {clock members} $flops {
   set pitch [expr {sqrt(double([$core dx]) * [$core dy] / [llength $members])}]
@@ -94,8 +101,13 @@ dict for {clock members} $flops {
   set keyed {}
   foreach inst $members {
     lassign [centre $inst] x y
-    set band [expr {($y - [$core yMin]) / $strip}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] [$inst getName] $inst]
+    if {$snake eq "rows"} {
+      set band [expr {($y - [$core yMin]) / $strip}]
+      lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] [$inst getName] $inst]
+    } else {
+      set band [expr {($x - [$core xMin]) / $strip}]
+      lappend keyed [list $band [expr {$band % 2 ? -$y : $y}] [$inst getName] $inst]
+    }
   }
   set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
   dict set order $clock [lmap item $sorted {lindex $item 3}]
