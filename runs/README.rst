@@ -151,6 +151,56 @@ macros.
      - 0
      - 0
      - 3,176
+   * - line-clock gate per side (sb4)
+     - 1cae2ce
+     - subbank
+     - GDS, signoff
+     - -293.5
+     - -117,100
+     - -76.9
+     - 0
+     - 10
+     - 3,060
+   * - hold ECO on sb4 (not kept)
+     - 1cae2ce
+     - subbank
+     - ECO, stopped in detailed route (DRT-1231)
+     - not read
+     - not read
+     - -49.0 (flow's estimate)
+     - not read
+     - not read
+     - not read
+   * - chains along columns (sb5)
+     - dc9fec5
+     - subbank
+     - global route
+     - -248.5
+     - -55,000
+     - -42.2
+     - 0
+     - not run
+     - not read
+   * - top on the routed sub-bank (pdb3)
+     - 1cae2ce
+     - bank
+     - GDS, signoff (drc apart)
+     - -335.0
+     - -40,100
+     - -76.4
+     - 0
+     - 14
+     - 3,204
+   * - top repair at global route (trial on pdb3)
+     - 1cae2ce
+     - bank
+     - global route, repair
+     - -187.8
+     - -27,658
+     - not read
+     - not read
+     - not run
+     - not read
 
 Records
 -------
@@ -161,3 +211,4 @@ Records
 - `First pass through the clock tree and routing <clock-route-first.rst>`_
 - `Channel tracks, the line clock and the ECO stage <channel-tracks.rst>`_
 - `Top detailed route and the first pass of both levels <top-route-first.rst>`_
+- `Line-clock gate per side and the top's sub-bank clock feed <line-clock-split.rst>`_

@@ -1,4 +1,25 @@
 name,figure,value
+bank,bench_cycles,3150
+bank,bench_first_beat_max,8
+bank,bench_first_beat_min,8
+bank,bench_ret0_beats_per_cycle,1
+bank,bench_ret1_beats_per_cycle,1
+bank,bench_workload_end_ns,2293.2
+bank,bench_workload_start_ns,515.2
+bank,cell_area_um2,3203.98
+bank,core_area_um2,268622
+bank,die_area_um2,270916
+bank,excepted_endpoints,4
+bank,exceptions,5
+bank,first_beat_spread,0
+bank,hold_slack_ns,-0.076373
+bank,max_delays_ns,0.889
+bank,period_ns,0.889
+bank,power_mw,33.8139
+bank,setup_slack_ns,-0.334999
+bank,synth_cells,11058
+bank,timed_endpoints,15270
+bank,wire_length_um,1.21007e+06
 subbank,bench_cycles,3150
 subbank,bench_first_beat_max,8
 subbank,bench_first_beat_min,8

@@ -37,8 +37,7 @@ set sdc_modes {func shift}
 set scan_chains 4
 # the registers stand in two vertical channels: chains snake along columns,
 # since snaking along rows crossed the middle SRAM column on every strip
-# (73 um hops from a flop's QN; the worst slews at SS, 0.99 ns, and 32 of the
-# 917 pins over the limit were on such hops)
+# (73 um hops from a flop's QN, where the worst slews at SS were, 0.99 ns)
 set scan_snake columns
 
 # views of hardened children

@@ -9,23 +9,43 @@ the first one sampled eight cycles after the request was accepted, for every sub
 
 ![routed sub-bank](doc/images/subbank_layout.png)
 
-The picture is the routed sub-bank of the second pass (port band at the top, way A subarrays mirrored west of
-each 33 um channel, way B east of it, the check macros in the right stack next to the band). The congestion map
-of its global route is [doc/images/subbank_congestion.png](doc/images/subbank_congestion.png).
+The picture is the routed sub-bank of run `sb4` (port band at the top, way A subarrays mirrored west of each 33 um
+channel, way B east of it, the check macros in the right stack next to the band). The congestion map of its global
+route is [doc/images/subbank_congestion.png](doc/images/subbank_congestion.png), and the routed top (six sub-banks
+around the spine; the south edge's wires cross `u_subbank1`) is [doc/images/bank_layout.png](doc/images/bank_layout.png).
 
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS and have a `signoff` run, and flat timing has run
 across both levels on extracted parasitics. **RTL freeze is declared** at the RTL of commit `f6b39fd`, unchanged
 since, with the bank outline of 637.48 x 424.98 um (270,917 um2, 1.500 to 1) that the sub-bank's 53% starting
-utilization gives. The remaining misses are physical (the sub-bank's line clock and channel wires, the top's
-spine), and a later RTL change needs a reason from a report, a review entry or a failing test.
+utilization gives. The remaining misses are physical, and a later RTL change needs a reason from a report, a review
+entry or a failing test.
 
-The figures come from the runs that the table names, recorded in `runs/channel-tracks.rst` and
-`runs/top-route-first.rst`. The sub-bank's figures come from the flow of commit `71bcf76` as `make` runs it
-(the routed database, since the sub-bank has no ECO file). The top's run differs from what `make` now does, and its record says so: it was
-routed from the first pass's global route, built on the sub-bank's clock-tree-stage abstract and timing views,
-and was finished and signed off with the routed sub-bank's views.
+Since the second pass (records in `runs/line-clock-split.rst`):
+
+- The sub-bank's line-clock gate has a copy for the east channel (`split_clock_gates` in `flow/subbank/clock.tcl`).
+  One gate between the channels had left the east half's leaves up to 95 um from their branch buffers (313 to
+  556 ps at SS); now the line register arrives at 258 to 304 ps after the tree.
+- The top feeds each sub-bank's clock pin by the mean latency of the sub-bank's port registers
+  (`flow/lib/port_latency.tcl`, `feed_subbanks` in `flow/bank/clock.tcl`), where the tree builder had used the
+  latest register's (the line register's). The top's clock stage on the routed sub-bank's views had stopped
+  after 4,806 hold buffers; it now ends with hold met after the tree, and the flat hold across the sub-banks'
+  pins went from -42.9 to -0.1 ps.
+- The top was rebuilt from its floorplan on the routed sub-bank's abstract, so its `macros` check passes.
+- The sub-bank's chains snake along columns (`scan_snake columns`): along rows every strip crossed the middle SRAM
+  column. Commit `dc9fec5`; its global route improved from -269.1 to -248.5 ps and hold from -94.7 to -42.2 ps.
+
+Which run each figure comes from:
+
+- Sub-bank: run `sb4`, the flow of commit `1cae2ce` as `make` runs it (from the second pass's placement, no ECO
+  file), signed off in full. The flow of `dc9fec5` (chains along columns) was routed too (run `sb5`), but had not
+  finished its sign-off when this record was written.
+- Top: run `pdb3`, the flow of commit `1cae2ce` from the floorplan, on the second pass's routed sub-bank (flow of
+  `71bcf76`): its abstract, views, GDS and port latency (282.5 ps). It was signed off and recorded with all checks
+  but `drc`, which ran in a separate run. Flat timing, the clock-tree check and the picture are on the same pair.
+  The top is not yet rebuilt on the `sb4` sub-bank, whose abstract differs in its SLVT obstruction layers and whose
+  port registers sit at 239.6 ps.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,34 +56,34 @@ and was finished and signed off with the routed sub-bank's views.
 | Coverage of the bench's 12 runs, top | 90% of lines and branches | 94.66% of lines, 98.43% of branches | `signoff --only coverage` |
 | Coverage of the bench's 12 runs, sub-bank | 90% of lines and branches | 96.55% of lines, 100% of branches (bank_pkg's two elaboration-time functions excluded, with their reason) | `signoff run signoff/subbank.toml` |
 | Four-state simulation, control outputs after reset | never unknown | none unknown over 550 cycles; fails as it should without the AXI read valid's reset | `make four-state` |
-| Scan shift through the 28 chains | every chain | all 28 pass (686, 685, 738 and 70 flops, with each chain's inversion count), on the final netlists | `tests/scan_shift/run.sh` on the final netlists |
-| Core clock, sub-bank, routed | 889 ps at SS, 27 ps uncertainty, 5% OCV | setup -480 ps at SS (1,397 of 8,235 endpoints), hold -150 ps at SS and -166 ps at FF (scan hops into the line register on the gated branch) | `signoff run signoff/subbank.toml` |
-| Sub-bank global-route overflow (review R1) | 0 | 0, with M3 and M5 at 0.10 reserve | `make groute-subbank` |
-| Sub-bank detailed route | no violation | 10 markers (M4 spacing at abutting macro pins) after 30 iterations, 1 h 28 min at 8 threads | `make route-subbank` |
-| Core clock, top, routed | 889 ps at SS | setup -249 ps at SS (scan_in to a far sub-bank's chain against the functional 400 ps budget), -111 ps on the mesh output budget, hold -66 ps at SS and -49 ps at FF (request and fill pins into the request buffers) | `signoff run signoff/bank.toml` (all but drc) |
-| Top detailed route | no violation | 0 markers after 12 iterations, 3 h 07 min at 7 threads | top route stage |
-| Flat timing across both levels | no violation | fails: func SS setup -498 ps and hold -168 ps inside the sub-banks, FF hold -182 ps; across the sub-banks' pins setup -241 ps (scan_in at SS) and hold -43 ps (FF); shift hold -47 ps on the mesh link | `checks/flat_timing.sh` |
+| Scan shift through the 28 chains | every chain | all 28 pass on the second pass's finals (686, 685, 738 and 70 flops, with each chain's inversion count); not run on `sb4` or `pdb3` | `tests/scan_shift/run.sh` |
+| Core clock, sub-bank, routed | 889 ps at SS, 27 ps uncertainty, 5% OCV | setup -293.5 ps at SS (1,003 of 8,236 endpoints; the way-select fanout into the line register's input gates), -136.8 ps at TT, -45.8 ps at FF; hold -76.9 ps at SS, -64.0 ps at FF (first flops behind `scan_in`, scan hops) | `signoff run signoff/subbank.toml` (`sb4`) |
+| Sub-bank global-route overflow (review R1) | 0 | 0 (`sb4`, `sb5`) | `make groute-subbank` |
+| Sub-bank detailed route | no violation | 10 markers (M4 spacing at abutting macro pins) after 30 iterations, 1 h 18 min at 7 threads | `make route-subbank` (`sb4`) |
+| Core clock, top, routed | 889 ps at SS | setup -335 ps at SS (882 of 6,460 endpoints; a request pin into the issue stage), -325 ps on a sub-bank's `scan_out` against the 400 ps output budget; hold -76 ps at SS and -59 ps at FF | `signoff run signoff/bank.toml` (`pdb3`, all but drc) |
+| Top detailed route | no violation | 14 markers after 12 iterations (one spot of the spine, two of them shorts), 2 h 41 min at 8 threads | top route stage (`pdb3`) |
+| Flat timing across both levels | no violation | fails: func SS setup -477 ps and hold -147 ps inside the sub-banks (the second pass's sub-bank), FF hold -165 ps; across the sub-banks' pins setup -338 ps (`scan_out` at SS) and hold -0.1 ps (FF); shift hold -45 ps on the mesh link | `checks/flat_timing.sh` (`pdb3`) |
 | Sub-bank starting utilization | 53% | 52.95% | CI flow, floorplan report |
-| SLVT share | at most 25% of cells | 0% of the sub-bank's 20,081 cells, 6.99% of the top's 23,911, on the final databases | `checks/targets.tcl` |
+| SLVT share | at most 25% of cells | 0% of the sub-bank's 20,081 cells, 6.99% of the top's 23,911, on the second pass's final databases; not rerun | `checks/targets.tcl` |
 | Sub-bank cells | about 24,000 | 14,964 at synthesis | `signoff run signoff/subbank.toml` |
-| Top cells | about 14,000 | 11,064 at synthesis (six sub-bank instances included) | `make synth-bank` |
-| Outline | 1.5 : 1, channels at most 12 um | 637.48 x 424.98 um (1.500), channels 11.96 um, spine 55.3 um | `checks/targets.tcl` on the final databases |
-| Clock trees, SS | `axi_clk` registers matched to the core's (review R10) | sub-bank registers 237 to 519 ps (skew 282 ps); top core registers mean 702.9 ps, `axi_clk` registers 776.3 ps (+73.4 ps) | `checks/clock_tree.tcl` on the final layouts |
-| Static IR drop | 3% (0.5% sub-bank, 2.5% top) | sub-bank 1.04% on VDD and VSS at `u_check_b0`; top 2.98% on VDD and 3.03% on VSS in the spine's centre | `signoff run` at each level |
-| DRC, LVS, sub-bank | no marker beyond a stock block's | DRC and LVS pass; the router's 10 M4 spacing markers stand in the routing check | `signoff run signoff/subbank.toml` |
-| DRC, top | no marker beyond a stock block's | not run (left out of the top's run for time) | |
-| `signoff`, sub-bank | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, DRC and LVS among them; routing, ir, slack, clocks, electrical and record are open, each in `signoff/pending`. A second run with `--record` (DRC left out) wrote `runs/signoff.csv` | `signoff run signoff/subbank.toml` |
-| `signoff`, top | SIGNOFF PASS | SIGNOFF FAIL with the DRC deck left out: 19 checks pass; structure and crossings (configuration, corrected since), macros and lvs (the top was built on the sub-bank's clock-tree-stage abstract), ir, slack, clocks, electrical, levels and record fail, each in `signoff/pending` | `signoff run signoff/bank.toml` (all but drc) |
+| Top cells | about 14,000 | 11,058 at synthesis (six sub-bank instances included) | `signoff run signoff/bank.toml` |
+| Outline | 1.5 : 1, channels at most 12 um | 637.48 x 424.98 um (1.500), channels 11.96 um, spine 55.3 um | `checks/targets.tcl` on the second pass's final databases |
+| Clock trees, SS | `axi_clk` registers matched to the core's (review R10) | sub-bank: port registers at 198 to 334 ps, mean 239.6 ps (`sb4`); top: core registers mean 863.4 ps, `axi_clk` registers 921.2 ps (+57.8 ps), sub-bank clock pins 305.5 ps ahead of the core registers (`pdb3`) | `flow/lib/port_latency.tcl`, `checks/clock_tree.tcl` |
+| Static IR drop | 3% (0.5% sub-bank, 2.5% top) | sub-bank 1.04% on VDD and VSS at `u_check_b0` (`sb4`); top 2.60% on VDD and 2.66% on VSS in the spine's centre (`pdb3`) | `signoff run` at each level |
+| DRC, LVS, sub-bank | no marker beyond a stock block's | DRC and LVS pass; the router's 10 M4 spacing markers stand in the routing check | `signoff run signoff/subbank.toml` (`sb4`) |
+| DRC, LVS, top | no marker beyond a stock block's | LVS: two shorts (the router's markers); DRC: see `signoff/pending` | `signoff run signoff/bank.toml` (`pdb3`) |
+| `signoff`, sub-bank | SIGNOFF PASS | 22 checks pass, DRC and LVS among them; routing, ir, slack, clocks and electrical are open, each in `signoff/pending`; record failed, since the figures changed and the run did not record them | `signoff run signoff/subbank.toml` (`sb4`) |
+| `signoff`, top | SIGNOFF PASS | SIGNOFF FAIL with drc in a run of its own: 20 checks pass, macros among them; routing fails (14 markers), and ir, lvs, slack, clocks, electrical and levels are open, each in `signoff/pending`. The run was recorded in `runs/signoff.csv` | `signoff run signoff/bank.toml --record` (`pdb3`, all but drc) |
 
-`signoff/pending` lists every miss with its figure. The sub-bank's channels carry about 1,040 nets across the
-pair-2 level, each group a 256-bit bus of the stacked floorplan, against about 1,170 usable vertical tracks.
-With a quarter of M3 and M5 kept in reserve the global route reached zero overflow only by detours, and the
-routed sub-bank missed by 1095 ps. With 0.10 kept on the two vertical layers the same route missed by 480 ps.
-The worst path now starts on the gated line clock, whose third-level nets span most of a channel's height and
-arrive up to 300 ps after the register tree, and the same skew sets the hold misses on scan hops between the two
-branches. The next steps are chains stitched by clock branch, a line-clock tree with more levels in the
-channels, and setup repair before the detailed route. A first ECO round on the routed sub-bank made the worst
-path worse (repaired nets routed again through the full channels), so the sub-bank has no ECO file yet.
+`signoff/pending` lists every miss with its figure. The sub-bank's worst paths are now data paths in its channels:
+the way-select register's fanout tree into the line register's input gates, whose wires the global route detours
+through the full channels (one stage of 368 ps on the global route's estimate). Of its 916 pins over the slew limit,
+242 are AO21 and 223 AO221 inputs, and 31 are scan inputs. The top's worst paths are the long wires from the south edge across a row of
+sub-banks, where no buffer can stand, and the derate on about 860 ps of clock latency. Next: repair at the top's
+global route (a trial there took the estimate from -319 to -188 ps), a top tree built without the sub-banks'
+insertion delay and delayed at its register root, the way-select fanout split per channel, and the top rebuilt on
+the current sub-bank. A hold-only ECO round on the routed sub-bank stopped with DRT-1231; the sub-bank has no ECO
+file.
 
 The SRAM Liberty views are typical-only, with a clock-to-output of 218 ps and 50 ps setup and hold,
 so every timing figure that includes an SRAM pin is an estimate.
