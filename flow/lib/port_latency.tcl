@@ -35,57 +35,34 @@ foreach port [all_inputs] {
 proc clocked {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL"}]
 }
+# one walk from the given nets, through drivers' outputs (forward) or
+# loads' inputs (backward), adding each register that it meets
+proc walk {nets forward} {
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach pin [$net getITerms] {
+      if {$forward ? ![$pin isInputSignal] : ![$pin isOutputSignal]} continue
+      set inst [$pin getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[clocked $inst]} {
+        dict set ::registers [$inst getName] $inst
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+}
 set registers [dict create]
-set seen [dict create]
-set nets {}
-foreach port $inputs {
-  lappend nets [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
-}
-while {[llength $nets]} {
-  set net [lindex $nets end]
-  set nets [lrange $nets 0 end-1]
-  if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-  dict set seen [$net getName] 1
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    set inst [$pin getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    if {[clocked $inst]} {
-      dict set registers [$inst getName] $inst
-      continue
-    }
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal]} {
-        lappend nets [$out getNet]
-      }
-    }
-  }
-}
-set seen [dict create]
-set nets {}
-foreach port [all_outputs] {
-  lappend nets [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
-}
-while {[llength $nets]} {
-  set net [lindex $nets end]
-  set nets [lrange $nets 0 end-1]
-  if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-  dict set seen [$net getName] 1
-  foreach pin [$net getITerms] {
-    if {![$pin isOutputSignal]} continue
-    set inst [$pin getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    if {[clocked $inst]} {
-      dict set registers [$inst getName] $inst
-      continue
-    }
-    foreach in [$inst getITerms] {
-      if {[$in isInputSignal]} {
-        lappend nets [$in getNet]
-      }
-    }
-  }
-}
+walk [lmap port $inputs {[[ord::get_db_block] findBTerm [get_full_name $port]] getNet}] 1
+walk [lmap port [all_outputs] {[[ord::get_db_block] findBTerm [get_full_name $port]] getNet}] 0
 set clock_pins [dict create]
 dict for {name inst} $registers {
   dict set clock_pins $name/CLK [get_pins $name/CLK]
