@@ -181,6 +181,16 @@ macros.
      - 0
      - not run
      - not read
+   * - chains along columns, routed (sb5)
+     - dc9fec5
+     - subbank
+     - GDS, signoff
+     - -297.9
+     - -81,600
+     - -34.7
+     - 0
+     - 10
+     - 3,063
    * - top on the routed sub-bank (pdb3)
      - 1cae2ce
      - bank

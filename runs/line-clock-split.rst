@@ -267,3 +267,46 @@ sub-bank): func SS setup -476.8 ps and hold -146.8 ps inside the sub-banks
 (that sub-bank's own misses), func FF hold -165.1 ps; across the sub-banks'
 pins setup -337.6 ps (``scan_out`` at SS) and hold -0.1 ps at FF (the second
 pass: -241.5 and -42.9 ps); shift SS hold -44.5 ps on the mesh link.
+
+Chains along columns, routed
+----------------------------
+
+Run ``sb5`` continued to detailed route (30 iterations, 1 h 27 min at 7
+threads, the same 10 markers) and was finished, with its views one corner a
+session. Sign-off with all checks but ``drc`` and ``mutants`` (``--record``),
+and those two in a run of their own, against ``sb4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rows (``sb4``)
+     - Columns (``sb5``)
+   * - setup WNS at SS (endpoints missing, TNS)
+     - -293.5 ps (1,003, -117.1 ns)
+     - -297.9 ps (905, -81.6 ns)
+   * - setup WNS at TT, FF
+     - -136.8 ps, -45.8 ps
+     - -154.8 ps, -71.0 ps
+   * - output setup at SS
+     - met
+     - -49.9 ps (``scan_out[0]``: the chain's last flop is now away from
+       the port band)
+   * - hold WNS at SS, TT, FF
+     - -76.9, -68.8, -64.0 ps
+     - -28.7, -30.8, -34.7 ps (10, 180 and 353 endpoints)
+   * - pins over the slew limit at SS
+     - 916 (worst 0.99 ns)
+     - 817 (worst 0.83 ns)
+   * - port registers over the port-skew limit
+     - 4 of 574 (68 ps)
+     - 1 of 572 (64 ps)
+   * - clock pins over 60 ps slew at TT
+     - 49 (worst 96.7 ps)
+     - 30 (worst 83.5 ps)
+   * - port registers' mean latency at SS
+     - 239.6 ps
+     - 252.6 ps
+   * - IR drop
+     - 1.04%
+     - 1.04%

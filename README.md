@@ -9,7 +9,7 @@ the first one sampled eight cycles after the request was accepted, for every sub
 
 ![routed sub-bank](doc/images/subbank_layout.png)
 
-The picture is the routed sub-bank of run `sb4` (port band at the top, way A subarrays mirrored west of each 33 um
+The picture is the routed sub-bank of run `sb5` (port band at the top, way A subarrays mirrored west of each 33 um
 channel, way B east of it, the check macros in the right stack next to the band). The congestion map of its global
 route is [doc/images/subbank_congestion.png](doc/images/subbank_congestion.png), and the routed top (six sub-banks
 around the spine; the south edge's wires cross `u_subbank1`) is [doc/images/bank_layout.png](doc/images/bank_layout.png).
@@ -38,14 +38,15 @@ Since the second pass (records in `runs/line-clock-split.rst`):
 
 Which run each figure comes from:
 
-- Sub-bank: run `sb4`, the flow of commit `1cae2ce` as `make` runs it (from the second pass's placement, no ECO
-  file), signed off in full. The flow of `dc9fec5` (chains along columns) was routed too (run `sb5`), but had not
-  finished its sign-off when this record was written.
+- Sub-bank: run `sb5`, the flow of commit `dc9fec5` from placement on (the floorplan and power-grid stages are
+  unchanged since the second pass, whose databases it started from), no ECO file. It was signed off and recorded
+  with all checks but `drc` and `mutants`, which ran in a separate run. Run `sb4` (the flow of `1cae2ce`, chains
+  along rows) is in `runs/line-clock-split.rst`.
 - Top: run `pdb3`, the flow of commit `1cae2ce` from the floorplan, on the second pass's routed sub-bank (flow of
   `71bcf76`): its abstract, views, GDS and port latency (282.5 ps). It was signed off and recorded with all checks
   but `drc`, which ran in a separate run. Flat timing, the clock-tree check and the picture are on the same pair.
-  The top is not yet rebuilt on the `sb4` sub-bank, whose abstract differs in its SLVT obstruction layers and whose
-  port registers sit at 239.6 ps.
+  The top is not yet rebuilt on the `sb5` sub-bank, whose abstract differs in its SLVT obstruction layers and whose
+  port registers sit at 252.6 ps.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,9 +58,9 @@ Which run each figure comes from:
 | Coverage of the bench's 12 runs, sub-bank | 90% of lines and branches | 96.55% of lines, 100% of branches (bank_pkg's two elaboration-time functions excluded, with their reason) | `signoff run signoff/subbank.toml` |
 | Four-state simulation, control outputs after reset | never unknown | none unknown over 550 cycles; fails as it should without the AXI read valid's reset | `make four-state` |
 | Scan shift through the 28 chains | every chain | all 28 pass on the second pass's finals (686, 685, 738 and 70 flops, with each chain's inversion count); not run on `sb4` or `pdb3` | `tests/scan_shift/run.sh` |
-| Core clock, sub-bank, routed | 889 ps at SS, 27 ps uncertainty, 5% OCV | setup -293.5 ps at SS (1,003 of 8,236 endpoints; the way-select fanout into the line register's input gates), -136.8 ps at TT, -45.8 ps at FF; hold -76.9 ps at SS, -64.0 ps at FF (first flops behind `scan_in`, scan hops) | `signoff run signoff/subbank.toml` (`sb4`) |
+| Core clock, sub-bank, routed | 889 ps at SS, 27 ps uncertainty, 5% OCV | setup -297.9 ps at SS (905 of 8,236 endpoints, -81.6 ns; the way-select fanout into the line register's input gates), -154.8 ps at TT, -71.0 ps at FF; `scan_out[0]` -49.9 ps against its 560 ps output budget; hold -28.7 ps at SS, -34.7 ps at FF (the first flops behind `scan_in[1]`) | `signoff run signoff/subbank.toml` (`sb5`) |
 | Sub-bank global-route overflow (review R1) | 0 | 0 (`sb4`, `sb5`) | `make groute-subbank` |
-| Sub-bank detailed route | no violation | 10 markers (M4 spacing at abutting macro pins) after 30 iterations, 1 h 18 min at 7 threads | `make route-subbank` (`sb4`) |
+| Sub-bank detailed route | no violation | 10 markers (M4 spacing at abutting macro pins) after 30 iterations, 1 h 27 min at 7 threads | `make route-subbank` (`sb5`) |
 | Core clock, top, routed | 889 ps at SS | setup -335 ps at SS (882 of 6,460 endpoints; a request pin into the issue stage), -325 ps on a sub-bank's `scan_out` against the 400 ps output budget; hold -76 ps at SS and -59 ps at FF | `signoff run signoff/bank.toml` (`pdb3`, all but drc) |
 | Top detailed route | no violation | 14 markers after 12 iterations (one spot of the spine, two of them shorts), 2 h 41 min at 8 threads | top route stage (`pdb3`) |
 | Flat timing across both levels | no violation | fails: func SS setup -477 ps and hold -147 ps inside the sub-banks (the second pass's sub-bank), FF hold -165 ps; across the sub-banks' pins setup -338 ps (`scan_out` at SS) and hold -0.1 ps (FF); shift hold -45 ps on the mesh link | `checks/flat_timing.sh` (`pdb3`) |
@@ -68,17 +69,17 @@ Which run each figure comes from:
 | Sub-bank cells | about 24,000 | 14,964 at synthesis | `signoff run signoff/subbank.toml` |
 | Top cells | about 14,000 | 11,058 at synthesis (six sub-bank instances included) | `signoff run signoff/bank.toml` |
 | Outline | 1.5 : 1, channels at most 12 um | 637.48 x 424.98 um (1.500), channels 11.96 um, spine 55.3 um | `checks/targets.tcl` on the second pass's final databases |
-| Clock trees, SS | `axi_clk` registers matched to the core's (review R10) | sub-bank: port registers at 198 to 334 ps, mean 239.6 ps (`sb4`); top: core registers mean 863.4 ps, `axi_clk` registers 921.2 ps (+57.8 ps), sub-bank clock pins 305.5 ps ahead of the core registers (`pdb3`) | `flow/lib/port_latency.tcl`, `checks/clock_tree.tcl` |
-| Static IR drop | 3% (0.5% sub-bank, 2.5% top) | sub-bank 1.04% on VDD and VSS at `u_check_b0` (`sb4`); top 2.60% on VDD and 2.66% on VSS in the spine's centre (`pdb3`) | `signoff run` at each level |
-| DRC, LVS, sub-bank | no marker beyond a stock block's | DRC and LVS pass; the router's 10 M4 spacing markers stand in the routing check | `signoff run signoff/subbank.toml` (`sb4`) |
+| Clock trees, SS | `axi_clk` registers matched to the core's (review R10) | sub-bank: port registers at 207 to 309 ps, mean 252.6 ps (`sb5`); top: core registers mean 863.4 ps, `axi_clk` registers 921.2 ps (+57.8 ps), sub-bank clock pins 305.5 ps ahead of the core registers (`pdb3`) | `flow/lib/port_latency.tcl`, `checks/clock_tree.tcl` |
+| Static IR drop | 3% (0.5% sub-bank, 2.5% top) | sub-bank 1.04% on VDD and VSS at `u_check_b0` (`sb5`); top 2.60% on VDD and 2.66% on VSS in the spine's centre (`pdb3`) | `signoff run` at each level |
+| DRC, LVS, sub-bank | no marker beyond a stock block's | DRC (a run of its own) and LVS pass; the router's 10 M4 spacing markers stand in the routing check | `signoff run signoff/subbank.toml` (`sb5`) |
 | DRC, LVS, top | no marker beyond a stock block's | LVS: two shorts (the router's markers); DRC: see `signoff/pending` | `signoff run signoff/bank.toml` (`pdb3`) |
-| `signoff`, sub-bank | SIGNOFF PASS | 22 checks pass, DRC and LVS among them; routing, ir, slack, clocks and electrical are open, each in `signoff/pending`; record failed, since the figures changed and the run did not record them | `signoff run signoff/subbank.toml` (`sb4`) |
+| `signoff`, sub-bank | SIGNOFF PASS | 20 checks pass in the recorded run, LVS among them, and DRC and mutants (29 of 30, 20 of 20) pass in their own run; routing, ir, slack, clocks and electrical are open, each in `signoff/pending`; the record check failed only on the pending row that this record removes | `signoff run signoff/subbank.toml --record` (`sb5`, all but drc and mutants), and `--only drc,mutants` |
 | `signoff`, top | SIGNOFF PASS | SIGNOFF FAIL with drc in a run of its own: 20 checks pass, macros among them; routing fails (14 markers), and ir, lvs, slack, clocks, electrical and levels are open, each in `signoff/pending`. The run was recorded in `runs/signoff.csv` | `signoff run signoff/bank.toml --record` (`pdb3`, all but drc) |
 
 `signoff/pending` lists every miss with its figure. The sub-bank's worst paths are now data paths in its channels:
 the way-select register's fanout tree into the line register's input gates, whose wires the global route detours
-through the full channels (one stage of 368 ps on the global route's estimate). Of its 916 pins over the slew limit,
-242 are AO21 and 223 AO221 inputs, and 31 are scan inputs. The top's worst paths are the long wires from the south edge across a row of
+through the full channels (one stage of 368 ps on the global route's estimate). Of `sb4`'s 916 pins over the slew
+limit, 242 were AO21 and 223 AO221 inputs and 31 scan inputs; `sb5`, with its chains along columns, has 817. The top's worst paths are the long wires from the south edge across a row of
 sub-banks, where no buffer can stand, and the derate on about 860 ps of clock latency. Next: repair at the top's
 global route (a trial there took the estimate from -319 to -188 ps), a top tree built without the sub-banks'
 insertion delay and delayed at its register root, the way-select fanout split per channel, and the top rebuilt on
