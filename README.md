@@ -57,7 +57,7 @@ Which run each figure comes from:
 | Coverage of the bench's 12 runs, top | 90% of lines and branches | 94.66% of lines, 98.43% of branches | `signoff --only coverage` |
 | Coverage of the bench's 12 runs, sub-bank | 90% of lines and branches | 96.55% of lines, 100% of branches (bank_pkg's two elaboration-time functions excluded, with their reason) | `signoff run signoff/subbank.toml` |
 | Four-state simulation, control outputs after reset | never unknown | none unknown over 550 cycles; fails as it should without the AXI read valid's reset | `make four-state` |
-| Scan shift through the 28 chains | every chain | all 28 pass on the second pass's finals (686, 685, 738 and 70 flops, with each chain's inversion count); not run on `sb4` or `pdb3` | `tests/scan_shift/run.sh` |
+| Scan shift through the 28 chains | every chain | all 28 pass on the second pass's finals (686, 685, 738 and 70 flops, with each chain's inversion count); not run on `sb5` or `pdb3` | `tests/scan_shift/run.sh` |
 | Core clock, sub-bank, routed | 889 ps at SS, 27 ps uncertainty, 5% OCV | setup -297.9 ps at SS (905 of 8,236 endpoints, -81.6 ns; the way-select fanout into the line register's input gates), -154.8 ps at TT, -71.0 ps at FF; `scan_out[0]` -49.9 ps against its 560 ps output budget; hold -28.7 ps at SS, -34.7 ps at FF (the first flops behind `scan_in[1]`) | `signoff run signoff/subbank.toml` (`sb5`) |
 | Sub-bank global-route overflow (review R1) | 0 | 0 (`sb4`, `sb5`) | `make groute-subbank` |
 | Sub-bank detailed route | no violation | 10 markers (M4 spacing at abutting macro pins) after 30 iterations, 1 h 27 min at 7 threads | `make route-subbank` (`sb5`) |
