@@ -44,7 +44,7 @@ Which run each figure comes from:
   along rows) is in `runs/line-clock-split.rst`.
 - Top: run `pdb3`, the flow of commit `1cae2ce` from the floorplan, on the second pass's routed sub-bank (flow of
   `71bcf76`): its abstract, views, GDS and port latency (282.5 ps). It was signed off and recorded with all checks
-  but `drc`, which ran in a separate run. Flat timing, the clock-tree check and the picture are on the same pair.
+  but `drc`; the DRC deck, started in a separate run, was stopped unfinished after 1 h 25 min. Flat timing, the clock-tree check and the picture are on the same pair.
   The top is not yet rebuilt on the `sb5` sub-bank, whose abstract differs in its SLVT obstruction layers and whose
   port registers sit at 252.6 ps.
 
@@ -72,7 +72,7 @@ Which run each figure comes from:
 | Clock trees, SS | `axi_clk` registers matched to the core's (review R10) | sub-bank: port registers at 207 to 309 ps, mean 252.6 ps (`sb5`); top: core registers mean 863.4 ps, `axi_clk` registers 921.2 ps (+57.8 ps), sub-bank clock pins 305.5 ps ahead of the core registers (`pdb3`) | `flow/lib/port_latency.tcl`, `checks/clock_tree.tcl` |
 | Static IR drop | 3% (0.5% sub-bank, 2.5% top) | sub-bank 1.04% on VDD and VSS at `u_check_b0` (`sb5`); top 2.60% on VDD and 2.66% on VSS in the spine's centre (`pdb3`) | `signoff run` at each level |
 | DRC, LVS, sub-bank | no marker beyond a stock block's | DRC (a run of its own) and LVS pass; the router's 10 M4 spacing markers stand in the routing check | `signoff run signoff/subbank.toml` (`sb5`) |
-| DRC, LVS, top | no marker beyond a stock block's | LVS: two shorts (the router's markers); DRC: see `signoff/pending` | `signoff run signoff/bank.toml` (`pdb3`) |
+| DRC, LVS, top | no marker beyond a stock block's | LVS: two shorts (the router's markers); DRC: not finished (stopped after 1 h 25 min) | `signoff run signoff/bank.toml` (`pdb3`) |
 | `signoff`, sub-bank | SIGNOFF PASS | 20 checks pass in the recorded run, LVS among them, and DRC and mutants (29 of 30, 20 of 20) pass in their own run; routing, ir, slack, clocks and electrical are open, each in `signoff/pending`; the record check failed only on the pending row that this record removes | `signoff run signoff/subbank.toml --record` (`sb5`, all but drc and mutants), and `--only drc,mutants` |
 | `signoff`, top | SIGNOFF PASS | SIGNOFF FAIL with drc in a run of its own: 20 checks pass, macros among them; routing fails (14 markers), and ir, lvs, slack, clocks, electrical and levels are open, each in `signoff/pending`. The run was recorded in `runs/signoff.csv` | `signoff run signoff/bank.toml --record` (`pdb3`, all but drc) |
 
