@@ -410,18 +410,18 @@ Scan ports
      - in
      - 28
      - south
-     - in 400 ps, 2.5 ns in ``shift``
-     - chain inputs
+     - 2.5 ns in ``shift``
+     - chain inputs, no effect while ``scan_en`` is 0
    * - ``scan_out``
      - out
      - 28
      - south
-     - out 400 ps, 2.5 ns in ``shift``
+     - 2.5 ns in ``shift``
      - chain outputs, tied to 0 in the RTL
 
-Chains 0 to 26 are timed on ``clk`` and chain 27 on ``axi_clk``, whose
-``scan_in[27]`` and ``scan_out[27]`` take 889 ps in ``func`` like the other
-AXI4-Lite pins.
+Chains 0 to 26 shift on ``clk`` and chain 27 on ``axi_clk``. The scan ports
+have budgets only in ``shift``; in functional operation only their hold
+checks stand.
 
 Request ports
 =============
@@ -957,7 +957,9 @@ When both resets are asserted together for at least 4 ``axi_clk`` cycles,
 every register of the register file is reset to 0. Each reset then also has
 the effect described above. If they overlap for less, the register file may
 or may not be reset. A joint reset disables every repair pointer, so a line
-written with its way's pointer enabled is undefined after it.
+written with its way's pointer enabled is undefined after it. A line written
+with its way's pointer disabled keeps its contents, because a disabled
+pointer moves no chunk whatever its index.
 
 Mesh station
 ============

@@ -526,6 +526,14 @@ module bank_tb;
     if (!rst_n && !axi_rst_n) begin
       both_low++;
       if (both_low == 8) begin
+        // lines of a way whose pointer was disabled stay known, because the
+        // index of a disabled pointer moves no chunk
+        for (int way = 0; way < WAYS; way++) begin
+          if (!registers.repair_known(way) || registers.repair_enable(way)) begin
+            model.storage.forget_way(way);
+          end
+          repair_seen[way] = '0;
+        end
         registers.reset_all(cycle);
         register_resets++;
       end
@@ -648,6 +656,10 @@ module bank_tb;
     drive_ports();
     mesh_east_in <= random_flit();
     mesh_west_in <= random_flit();
+
+    // scan data with scan_en low must change nothing, since the functional
+    // constraints take the setup paths from scan_in as false
+    scan_in <= SCAN_CHAINS'($urandom);
     -> edge_done;
   endtask
 

@@ -1369,6 +1369,25 @@
         check_golden(0, 2);
       end
       $display("axi writes cut by both resets: %0d", aborted_writes);
+
+      // disabled pointers across a joint reset
+      for (int way = 0; way < WAYS; way++) begin
+        set_repair(way, 1'b0, 1 + way % 3);
+      end
+      fill_sets(0, 4);
+      rst_n <= 1'b0;
+      axi_rst_n <= 1'b0;
+      tick(10);
+      rst_n <= 1'b1;
+      axi_rst_n <= 1'b1;
+      tick(8);
+      for (int way = 0; way < WAYS; way++) begin
+        axi_expect(way * 4, 32'h0);
+      end
+      check_golden(0, 4);
+      axi_expect(ADDR_STATUS, 32'h0);
+      axi_expect(ADDR_CE_COUNT, 32'h0);
+      axi_expect(ADDR_UE_COUNT, 32'h0);
     endtask
 
     // each reset kind started at each cycle around an axi write
