@@ -818,13 +818,21 @@ on M7 to roots at the spine centre.
 - The top's ``clk`` tree feeds each sub-bank's clock pin early by the
   latency of the sub-bank's port registers (the registers that capture from
   its inputs or launch its outputs), so that they see the clock at the same
-  time as the top's registers. The tree builder would feed it early by the
-  latest register latency in the sub-bank's timing view (its clock-tree-path
-  arcs), which belongs to the line register, far from the pins; so the
-  flow measures the port registers' mean latency on the finished sub-bank
-  and delays each clock pin to the top registers' mean arrival less that
-  latency. All six placements use the same hardened sub-bank and so the
-  same latency.
+  time as the top's registers. The flow measures that latency on the
+  finished sub-bank as the port registers' mean. The sub-banks' clock pins
+  are held off the tree builder, which builds the top's register tree alone,
+  and each pin gets a feed of its own: a root buffer in the south band, one
+  wire across sb1 to a hub buffer in the spine's centre, a buffer about
+  every 50 um along the spine's middle to each column, and one buffer for
+  each pin. The feed is slower than the target, so delay buffers at the
+  register tree's root make the registers' mean arrival the slowest feed
+  plus the port latency, and delay buffers at each pin then bring every pin
+  to the registers' mean less the port latency, at the slow corner. All six
+  placements use the same hardened sub-bank and so the same latency. Fed
+  through the tree builder instead, each pin was fed early by the latest
+  register latency in the sub-bank's view (its clock-tree-path arcs, which
+  belong to the line register), and the top's registers were balanced to
+  that at about 860 ps, spread over 190 ps.
 - The ``axi_clk`` tree has the same mean insertion at its registers as the
   core registers. Its own tree is short, so buffers at its root add the
   difference at the slow corner, to within one buffer. The project's own
@@ -991,8 +999,9 @@ Constraints by mode
      - budgets on ``axi_clk``
      - the same budgets
    * - ``scan_in``, ``scan_out``
-     - the south edge's budgets, 400 ps on ``clk`` for chains 0 to 26 and
-       889 ps on ``axi_clk`` for chain 27
+     - at the bank, hold only (on ``clk`` for chains 0 to 26 and on
+       ``axi_clk`` for chain 27); at the sub-bank, 560 ps like its other
+       pins
      - 2.5 ns input and output at the bank, 3.0 ns at the sub-bank
    * - SRAM macros
      - cell delays derated by 10%
@@ -1002,7 +1011,13 @@ Constraints by mode
      - the same
 
 The macros' derate is twice the on-chip variation, because they have only a
-typical view. There are no other timing exceptions.
+typical view. In ``func`` the setup paths from the bank's ``scan_in`` and to
+its ``scan_out`` are false, because ``scan_en`` holds every scan flop's scan
+input deselected and nothing samples the chain outputs. The testbench drives
+``scan_in`` with random data in every cycle of every run, which the
+gate-level runs on the stitched netlist carry to the scan inputs. These
+paths cross a row of sub-banks, where no buffer can stand. There are no
+other timing exceptions.
 
 Threshold voltages
 ==================

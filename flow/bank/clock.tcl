@@ -15,9 +15,26 @@ set setup_margin 10
 set hold_margin 10
 
 # sub-bank clock pins
-# the tree builder reads each sub-bank's insertion delay from its timing view
-# and feeds its clock pin that much earlier, so they stay on the tree
+# fed through the tree builder, each sub-bank's clock pin was fed early by the
+# latest register latency in its view (max_clock_tree_path, 500 ps at the
+# gated line register), and the tree builder balanced the top's registers to
+# that with delay buffers: the core registers sat about 860 ps down the tree
+# at SS, spread over 190 ps, and 5% derate on that latency cost about 90 ps.
+# So the sub-banks' clock pins are held off the tree builder, which builds
+# the register tree alone, and each is fed by a buffered path of its own
+# (see clock_on_tree).
 proc clock_off_tree {} {
+  set ::subbank_clock_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend ::subbank_clock_pins $pin
+    $pin disconnect
+  }
+  if {[llength $::subbank_clock_pins] != 6} {
+    error "clock: [llength $::subbank_clock_pins] sub-bank clock pins, expected 6"
+  }
+  puts "clock: 6 sub-bank clock pins held off the tree"
 }
 
 # axi_clk tree
@@ -28,18 +45,23 @@ proc clock_off_tree {} {
 set axi_delay_cell BUFx4_ASAP7_75t_L
 set axi_delay_limit 60
 
-# sub-bank clock pins
-# the tree builder feeds each sub-bank's clock pin early by the latest
-# register latency in its view (max_clock_tree_path), which belongs to the
-# sub-bank's gated line register, far from its pins. The registers behind
-# its pins sit earlier (flow/lib/port_latency.tcl measures their mean), so
-# fed by the latest latency, the top's registers would come out late of
-# them and miss hold on the return paths. Delay buffers in front of each
-# clock pin bring its arrival to the core registers' mean less the port
-# registers' mean latency, at the slow corner. A pin that the tree feeds
-# later than that is reported, since no buffer can make it earlier.
+# sub-bank clock feed
+# The clock port stands on the south edge under the middle column, and no
+# row lies between the south band and the spine, so the feed is a root
+# buffer in the south band, one wire north over the middle sub-bank to a hub
+# buffer in the spine's middle, and from the hub a buffer every feed_step um
+# along the spine's middle to each column, where one buffer drives each of
+# the column's two clock pins. Each pin must see the core registers' mean
+# arrival less the mean latency of the registers behind its pins
+# (flow/lib/port_latency.tcl), at the slow corner. Where the feed reaches a
+# pin later than that, the register tree's root takes delay buffers first;
+# then each pin takes delay buffers up to its target. A pin left more than
+# 10 ps late is reported.
+set feed_buffer BUFx12f_ASAP7_75t_L
+set feed_step 60.0
 set feed_delay_cell BUFx4_ASAP7_75t_L
 set feed_delay_limit 30
+set root_delay_limit 30
 
 # midway between early and late at one corner, in ps
 proc pin_clock_arrival {pin clock corner} {
@@ -53,16 +75,127 @@ proc pin_clock_arrival {pin clock corner} {
   return [sta::time_sta_ui [dict get $times $clock $corner]]
 }
 
+# a chain of feed buffers from net at the points, in um; returns the last net
+proc feed_chain {net points prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::feed_buffer]
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set inst [odb::dbInst_create $block $master ${prefix}_$index]
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    set width [$master getWidth]
+    $inst setLocation [expr {[ord::microns_to_dbu $x] - $width / 2}] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  return $net
+}
+
+# points every feed_step um from x0 to x1 at height y, x1 included
+proc feed_points {x0 x1 y} {
+  set points {}
+  set steps [expr {max(1, int(ceil(abs($x1 - $x0) / $::feed_step)))}]
+  for {set i 1} {$i <= $steps} {incr i} {
+    lappend points [list [expr {$x0 + ($x1 - $x0) * $i / double($steps)}] $y]
+  }
+  return $points
+}
+
 proc feed_subbanks {} {
   uplevel #0 [list source $::block_port_latency]
   set port_latency $::port_latency(subbank,ss)
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk]
+  set port_net [$port getNet]
+  set tree_roots [$port_net getITerms]
+
+  # spine: between the south row's top and the north row's bottom
+  set south_top {}
+  set north_bottom {}
+  foreach pin $::subbank_clock_pins {
+    set box [[$pin getInst] getBBox]
+    if {[[$pin getInst] getOrient] eq "R0"} {
+      lappend south_top [ord::dbu_to_microns [$box yMax]]
+    } else {
+      lappend north_bottom [ord::dbu_to_microns [$box yMin]]
+    }
+  }
+  set spine_y0 [tcl::mathfunc::max {*}$south_top]
+  set spine_y1 [tcl::mathfunc::min {*}$north_bottom]
+  set spine_mid [expr {($spine_y0 + $spine_y1) / 2}]
+
+  # root buffer in the south band, hub in the spine above it
+  set box [$port getBBox]
+  set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set port_y [ord::dbu_to_microns [$box yMax]]
+  set hub_net [feed_chain $port_net [list [list $port_x [expr {$port_y + 3.0}]] [list $port_x $spine_mid]] subbank_clk_trunk]
+
+  # one branch a column along the spine's middle, one buffer a pin
+  set columns [dict create]
+  foreach pin $::subbank_clock_pins {
+    lassign [$pin getAvgXY] found x y
+    dict lappend columns [ord::dbu_to_microns $x] $pin
+  }
+  foreach column_x [lsort -real [dict keys $columns]] {
+    set column_net [feed_chain $hub_net [feed_points $port_x $column_x $spine_mid] \
+      [format "subbank_clk_column_%.0f" $column_x]]
+    foreach pin [dict get $columns $column_x] {
+      lassign [$pin getAvgXY] found x y
+      set pin_y [ord::dbu_to_microns $y]
+      set y [expr {$pin_y < $spine_mid ? $spine_y0 + 2.0 : $spine_y1 - 4.0}]
+      set net [feed_chain $column_net [list [list $column_x $y]] "[[$pin getInst] getName]_clk_feed"]
+      $pin connect $net
+    }
+  }
+  detailed_placement
   estimate_parasitics -placement
+
+  # targets: the core registers' mean less the port latency
   set core [mean_clock_arrival clk ss]
+  set late 0.0
+  foreach pin $::subbank_clock_pins {
+    set name [[$pin getInst] getName]
+    set late [expr {max($late, [pin_clock_arrival $name/clk clk ss] - ($core - $port_latency))}]
+  }
+  puts [format "clock: feed %.1f ps late of the core registers' mean %.1f less %.1f" $late $core $port_latency]
+
+  # the register tree's root is delayed until no feed is late
+  set x $port_x
+  set y [expr {$port_y + 3.0}]
+  set added 0
+  set step 0.0
+  while {$late > $step / 2} {
+    if {$added == $::root_delay_limit} {
+      error [format "clock: the feed is still %.1f ps late after %d root delay buffers" $late $added]
+    }
+    set loads {}
+    foreach pin $tree_roots {
+      lappend loads [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    }
+    insert_buffer -load_pins $loads -buffer_cell $::feed_delay_cell -location [list $x $y] \
+      -buffer_name clk_root_delay_$added -net_name clk_root_delay_net_$added
+    foreach pin [[[lindex $tree_roots 0] getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set tree_roots [list [[$pin getInst] findITerm A]]
+      }
+    }
+    incr added
+    estimate_parasitics -placement
+    set before $core
+    set core [mean_clock_arrival clk ss]
+    set step [expr {$core - $before}]
+    set late [expr {$late - $step}]
+  }
+  puts [format "clock: %d delay buffers at the register tree's root, core mean %.1f ps" $added $core]
+
+  # each pin delayed to its target
   set target [expr {$core - $port_latency}]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    set pin [$inst findITerm clk]
+  foreach pin $::subbank_clock_pins {
+    set name [[$pin getInst] getName]
     lassign [$pin getAvgXY] found x y
     set x [ord::dbu_to_microns $x]
     set y [ord::dbu_to_microns $y]

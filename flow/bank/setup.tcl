@@ -13,6 +13,9 @@ set utilization_target {}
 set macro_halo_x 6.0
 set macro_halo_y 1.0
 
+# repair on the global route's parasitics (flow/lib/groute.tcl)
+set groute_repair 1
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
@@ -54,6 +57,7 @@ set write_abstract 0
 # global route capacity kept per layer
 set routing_adjustments {M2-M7 0.25}
 
-# the first iteration took 71 minutes at 6 threads in the spine's centre, so
-# the router stops after 12 and the ECO stage's reroute takes the rest
-set detailed_route_options {-droute_end_iter 12}
+# the first two iterations take most of the time (86 minutes at 8 threads)
+# and the later ones under two minutes each, but 12 left 14 markers in the
+# spine's centre, so the router stops after 24
+set detailed_route_options {-droute_end_iter 24}

@@ -19,27 +19,38 @@ foreach {layers adjustment} $routing_adjustments {
 set congestion_report $report_dir/5_congestion.rpt
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
-
-# overflow from the router's congestion report, which lists every overflowing gcell
-set overflow 0
-set gcells 0
-if {[file exists $congestion_report]} {
-  set channel [open $congestion_report]
-  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
-    incr overflow $count
-    incr gcells
-  }
-  close $channel
-}
 estimate_parasitics -global_routing
+
+# repair on the routed wires where the block allows it (groute_repair in its
+# setup): the top's wires across the sub-bank rows and along the spine come
+# out longer than placement estimates them, which left 314 slew misses and
+# took setup from -185 ps after the tree to -319 ps here on an earlier
+# layout. The design is routed again from scratch afterwards, since
+# incremental routing during the repair stopped with GRT-0229 (an edge usage
+# of 65535 against 3400) at the start of the second setup pass.
+if {$groute_repair} {
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "groute: before repair setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
+  repair_design
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use [get_lib_cells $dont_use_cells]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  detailed_placement
+  check_placement -verbose
+
+  file delete $congestion_report
+  global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+  estimate_parasitics -global_routing
+}
+
 set report $report_dir/5_groute.txt
 set channel [open $report w]
 puts $channel "global route overflow: $overflow in $gcells gcells"
 close $channel
-
-# no repair on the routed wires: in the sub-bank, repair_design and
-# repair_timing on the global route's parasitics put their buffers in the
-# full channels, and the incremental route then stopped with GRT-0232
 
 # the kit's LEFs carry no antenna rules, so there is no antenna repair
 check_placement -verbose

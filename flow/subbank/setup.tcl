@@ -15,6 +15,11 @@ set right_channel 33.0
 set macro_halo_x 2.0
 set macro_halo_y 2.0
 
+# no repair on the global route's parasitics: in the sub-bank, repair_design
+# and repair_timing there put their buffers in the full channels, and the
+# incremental route then stopped with GRT-0232
+set groute_repair 0
+
 # routing
 set min_routing_layer M2
 set max_routing_layer M5
