@@ -56,7 +56,8 @@ global_connect
 # reports
 estimate_parasitics -placement
 set report $report_dir/5_cts.txt
-report_design_area > $report
+file delete $report
+report_design_area >> $report
 report_wns -max >> $report
 report_tns -max >> $report
 report_worst_slack -min >> $report

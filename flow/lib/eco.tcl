@@ -46,19 +46,76 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# wires of every net on a new, moved or resized cell are routed again; the
-# router keeps the rest
-set rerouted {}
+# new, moved and resized cells
+# the new cells are counted from the database, since repair_timing -hold
+# resets its buffer count whenever it backs a buffer out, and RSZ-0032 then
+# reports only the buffers since the last one backed out
+set changed {}
+set new_cells 0
+set moved_cells 0
+set resized_cells 0
+set row_cells {}
 foreach inst [$design_block getInsts] {
   set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq $now} continue
+  set master [[$inst getMaster] getName]
+  set now [list [$inst getLocation] $master [$inst getOrient]]
+  if {![dict exists $routed_cells $name]} {
+    incr new_cells
+  } elseif {[lindex [dict get $routed_cells $name] 1] ne $master} {
+    incr resized_cells
+  } elseif {[dict get $routed_cells $name] ne $now} {
+    incr moved_cells
+  } else {
+    if {[string match CORE* [[$inst getMaster] getType]]} {
+      set box [$inst getBBox]
+      dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    continue
+  }
+  lappend changed $inst
+}
+
+# unchanged cells that abut a changed one, beside it or in the rows above
+# and below
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  foreach row [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+    if {![dict exists $row_cells $row]} continue
+    foreach cell [dict get $row_cells $row] {
+      lassign $cell left right other
+      if {$right >= [$box xMin] && $left <= [$box xMax]} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+
+# nets routed again: those on changed cells, and the signal nets of their
+# neighbours
+# the neighbours' wires go too: with them kept, the router stopped in its
+# third iteration with DRT-1231 on the pin of an untouched net beside a new
+# hold buffer. Clock nets keep their wires, so the tree's latencies stand.
+set rerouted {}
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set rerouted [$net getName] $net
   }
 }
+set changed_nets [dict size $rerouted]
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    dict set rerouted [$net getName] $net
+  }
+}
+
+# the resizer has already dropped the wires of the nets that it reconnected,
+# so most wires destroyed here are the neighbours'
 set destroyed 0
 dict for {name net} $rerouted {
   set wire [$net getWire]
@@ -69,7 +126,8 @@ dict for {name net} $rerouted {
 }
 set channel [open $report a]
 puts $channel "cells before the ECO: [dict size $routed_cells], after: [llength [$design_block getInsts]]"
-puts $channel "nets routed again: [dict size $rerouted], wires destroyed: $destroyed"
+puts $channel "new cells: $new_cells, moved: $moved_cells, resized: $resized_cells, unchanged neighbours: [dict size $neighbours]"
+puts $channel "nets routed again: [dict size $rerouted], $changed_nets of them on changed cells; wires destroyed: $destroyed"
 close $channel
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 

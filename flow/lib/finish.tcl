@@ -24,7 +24,8 @@ read_spef $build_dir/6_final.spef
 
 # reports on the extracted wires
 set report $report_dir/6_final.txt
-report_design_area > $report
+file delete $report
+report_design_area >> $report
 report_wns -max >> $report
 report_tns -max >> $report
 report_worst_slack -min >> $report

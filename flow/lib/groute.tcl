@@ -47,6 +47,17 @@ if {$groute_repair} {
   estimate_parasitics -global_routing
 }
 
+# overflow from the router's congestion report, which lists every overflowing gcell
+set overflow 0
+set gcells 0
+if {[file exists $congestion_report]} {
+  set channel [open $congestion_report]
+  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+    incr overflow $count
+    incr gcells
+  }
+  close $channel
+}
 set report $report_dir/5_groute.txt
 set channel [open $report w]
 puts $channel "global route overflow: $overflow in $gcells gcells"

@@ -39,7 +39,8 @@ check_placement -verbose
 # reports
 estimate_parasitics -placement
 set report $report_dir/4_place.txt
-report_design_area > $report
+file delete $report
+report_design_area >> $report
 report_wns -max >> $report
 report_tns -max >> $report
 report_worst_slack -min >> $report
