@@ -211,6 +211,56 @@ macros.
      - not read
      - not run
      - not read
+   * - sub-bank hold ECO (sb6)
+     - 6e2f796
+     - subbank
+     - ECO, GDS, signoff
+     - -293.9
+     - -79,700
+     - +3.5
+     - 0
+     - 10
+     - 3,188
+   * - top, own sub-bank clock feed (pdb4)
+     - 9ab452c
+     - bank
+     - clock tree
+     - -24.5
+     - -89
+     - +7.6
+     - not run
+     - not run
+     - not read
+   * - top, repair inside an incremental route (pdb4, stopped with GRT-0229)
+     - not committed (the repair inside an incremental route)
+     - bank
+     - global route, repair
+     - -106.9
+     - -13,845
+     - not read
+     - 0
+     - not run
+     - not read
+   * - top, repair at global route (pdb4)
+     - 9ab452c
+     - bank
+     - global route, repair, second route
+     - -124.4
+     - -13,650
+     - -11.1
+     - 0
+     - not run
+     - not read
+   * - top on the sub-bank with its ECO, routed (pdb4)
+     - 9ab452c
+     - bank
+     - GDS, signoff (drc apart)
+     - -110.5
+     - -26,510
+     - -24.6
+     - 0
+     - 0
+     - 3,173
 
 Records
 -------
@@ -222,3 +272,4 @@ Records
 - `Channel tracks, the line clock and the ECO stage <channel-tracks.rst>`_
 - `Top detailed route and the first pass of both levels <top-route-first.rst>`_
 - `Line-clock gate per side and the top's sub-bank clock feed <line-clock-split.rst>`_
+- `Top clock feed, repair at global route and a hold ECO for the sub-bank <top-clock-feed.rst>`_

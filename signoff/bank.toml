@@ -72,6 +72,16 @@ reason = "asynchronous reset pins, each through a two-flop synchronizer of its o
 # no entry for shift: its constraints hold both reset pins inactive by case
 # analysis, so no crossing from them is left to list
 
+# func takes the setup paths from scan_in as false, which makes the pins
+# asynchronous here; the top's own scan flops are held off them by case
+# analysis, the sub-banks' scan inputs are opaque pins
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_subbank*.scan_in"]
+modes = ["func"]
+reason = "the chain inputs of the sub-banks, which select nothing while scan_en is 0 in func; the bench drives scan_in with random data in every cycle and the gate-level runs show no effect"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -11,8 +11,8 @@ the first one sampled eight cycles after the request was accepted, for every sub
 
 The picture is the routed sub-bank of run `sb5` (port band at the top, way A subarrays mirrored west of each 33 um
 channel, way B east of it, the check macros in the right stack next to the band). The congestion map of its global
-route is [doc/images/subbank_congestion.png](doc/images/subbank_congestion.png), and the routed top (six sub-banks
-around the spine; the south edge's wires cross `u_subbank1`) is [doc/images/bank_layout.png](doc/images/bank_layout.png).
+route is [doc/images/subbank_congestion.png](doc/images/subbank_congestion.png), and the routed top of run `pdb4` (six
+sub-banks around the spine; the south edge's wires cross `u_subbank1`) is [doc/images/bank_layout.png](doc/images/bank_layout.png).
 
 ## Status
 
@@ -22,69 +22,68 @@ since, with the bank outline of 637.48 x 424.98 um (270,917 um2, 1.500 to 1) tha
 utilization gives. The remaining misses are physical, and a later RTL change needs a reason from a report, a review
 entry or a failing test.
 
-Since the second pass (records in `runs/line-clock-split.rst`):
+Since the last record (records in `runs/top-clock-feed.rst`):
 
-- The sub-bank's line-clock gate has a copy for the east channel (`split_clock_gates` in `flow/subbank/clock.tcl`).
-  One gate between the channels had left the east half's leaves up to 95 um from their branch buffers (313 to
-  556 ps at SS); now the line register arrives at 258 to 304 ps after the tree.
-- The top feeds each sub-bank's clock pin by the mean latency of the sub-bank's port registers
-  (`flow/lib/port_latency.tcl`, `feed_subbanks` in `flow/bank/clock.tcl`), where the tree builder had used the
-  latest register's (the line register's). The top's clock stage on the routed sub-bank's views had stopped
-  after 4,806 hold buffers; it now ends with hold met after the tree, and the flat hold across the sub-banks'
-  pins went from -42.9 to -0.1 ps.
-- The top was rebuilt from its floorplan on the routed sub-bank's abstract, so its `macros` check passes.
-- The sub-bank's chains snake along columns (`scan_snake columns`): along rows every strip crossed the middle SRAM
-  column. Commit `dc9fec5`; its global route improved from -269.1 to -248.5 ps and hold from -94.7 to -42.2 ps.
+- The top's sub-bank clock pins stay off the tree builder and get a buffered feed of their own (`clock_off_tree`
+  and `feed_subbanks` in `flow/bank/clock.tcl`); delay buffers at the register tree's root cover the slowest feed
+  plus the sub-bank's port latency. The tree builder had balanced the top's registers to the line register's
+  500 ps in the view. Core registers now sit at 626.6 ps at SS (was 863.4), and the clock stage ends at -24.5 ps
+  setup with 1,593 hold buffers (was -185.1 ps with 4,031).
+- The bank's scan ports are timed in `shift` only, as the architecture budgets them; in `func` their hold checks
+  stand and their setup paths are false. The testbench drives random `scan_in` in every cycle with `scan_en` low.
+- The top repairs on its global route's parasitics (`groute_repair`) and is then routed again from scratch.
+- The sub-bank has a hold ECO (`flow/subbank/eco.tcl`); the ECO stage now also reroutes the signal nets of the
+  cells beside each new one, which cured the DRT-1231 stop. Hold passes at every corner.
+- A new part of the `reset_both` test catches the sub-bank's last surviving mutant (30 of 30).
+- The rebuilt top routes with no marker and passes LVS. Its setup miss at SS fell from -335 to -110.5 ps and its
+  worst hold from -76 to -25 ps; its slew misses from 716 to 367.
 
 Which run each figure comes from:
 
-- Sub-bank: run `sb5`, the flow of commit `dc9fec5` from placement on (the floorplan and power-grid stages are
-  unchanged since the second pass, whose databases it started from), no ECO file. It was signed off and recorded
-  with all checks but `drc` and `mutants`, which ran in a separate run. Run `sb4` (the flow of `1cae2ce`, chains
-  along rows) is in `runs/line-clock-split.rst`.
-- Top: run `pdb3`, the flow of commit `1cae2ce` from the floorplan, on the second pass's routed sub-bank (flow of
-  `71bcf76`): its abstract, views, GDS and port latency (282.5 ps). It was signed off and recorded with all checks
-  but `drc`; the DRC deck, started in a separate run, was stopped unfinished after 1 h 25 min. Flat timing, the clock-tree check and the picture are on the same pair.
-  The top is not yet rebuilt on the `sb5` sub-bank, whose abstract differs in its SLVT obstruction layers and whose
-  port registers sit at 252.6 ps.
+- Sub-bank: run `sb6`, the routed database of run `sb5` (the flow of `dc9fec5` from placement on) and the ECO stage
+  of commit `6e2f796`. Its sign-off with all checks but `drc` and `mutants` is recorded; DRC and mutants ran apart.
+  Its port latency is 253.2 ps at SS (`sb5`: 252.6 ps; the ECO's reroute moved a few clock wire pieces), and its
+  abstract is the same file as `sb5`'s.
+- Top: run `pdb4`, the flow of commit `9ab452c` from the floorplan (the global-route stage resumed from its
+  repaired checkpoint after a script error that `6e2f796` fixes), at 8 threads and 10 for detailed route, placed,
+  clocked and routed on `sb5`'s abstract, views and port latency, then finished and signed off with `sb6`'s views
+  and GDS.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | First-beat latency, every sub-bank and port | at most 8, all equal | 8 on all 12, spread 0 | bench `+test=latency` (`signoff --only bench`), `checks/targets.tcl` |
 | Return port rate, ports on different sub-banks | 1 beat per cycle | 1.000 and 1.000 | bench `+test=workload` |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control | `signoff --only mutants` |
-| Mutants caught, sub-bank | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control | `signoff run signoff/subbank.toml` |
-| Coverage of the bench's 12 runs, top | 90% of lines and branches | 94.66% of lines, 98.43% of branches | `signoff --only coverage` |
-| Coverage of the bench's 12 runs, sub-bank | 90% of lines and branches | 96.55% of lines, 100% of branches (bank_pkg's two elaboration-time functions excluded, with their reason) | `signoff run signoff/subbank.toml` |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control (survivor 20 in `signoff/pending`) | `signoff run signoff/bank.toml` (`pdb4`) |
+| Mutants caught, sub-bank | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | `signoff run signoff/subbank.toml --only drc,mutants` (`sb6`) |
+| Coverage of the bench's 12 runs, top | 90% of lines and branches | 94.66% of lines, 98.43% of branches | `signoff run signoff/bank.toml` (`pdb4`) |
+| Coverage of the bench's 12 runs, sub-bank | 90% of lines and branches | 96.55% of lines, 100% of branches (bank_pkg's two elaboration-time functions excluded, with their reason) | `signoff run signoff/subbank.toml` (`sb6`) |
 | Four-state simulation, control outputs after reset | never unknown | none unknown over 550 cycles; fails as it should without the AXI read valid's reset | `make four-state` |
-| Scan shift through the 28 chains | every chain | all 28 pass on the second pass's finals (686, 685, 738 and 70 flops, with each chain's inversion count); not run on `sb5` or `pdb3` | `tests/scan_shift/run.sh` |
-| Core clock, sub-bank, routed | 889 ps at SS, 27 ps uncertainty, 5% OCV | setup -297.9 ps at SS (905 of 8,236 endpoints, -81.6 ns; the way-select fanout into the line register's input gates), -154.8 ps at TT, -71.0 ps at FF; `scan_out[0]` -49.9 ps against its 560 ps output budget; hold -28.7 ps at SS, -34.7 ps at FF (the first flops behind `scan_in[1]`) | `signoff run signoff/subbank.toml` (`sb5`) |
+| Scan shift through the 28 chains | every chain | all 28 pass on the finals of `pdb4` and `sb6` (686, 685, 738 and 70 flops, with each chain's inversion count), 1,171 shift cycles | `tests/scan_shift/run.sh` |
+| Core clock, sub-bank, routed | 889 ps at SS, 27 ps uncertainty, 5% OCV | setup -293.9 ps at SS (879 of 8,236 endpoints, -79.7 ns; the way-select fanout into the line register's input gates), -148.9 ps at TT, -65.2 ps at FF; `scan_out[0]` -49.9 ps against its 560 ps output budget; hold met: +30.2 ps at SS, +18.5 ps at TT, +3.5 ps at FF | `signoff run signoff/subbank.toml` (`sb6`) |
 | Sub-bank global-route overflow (review R1) | 0 | 0 (`sb4`, `sb5`) | `make groute-subbank` |
-| Sub-bank detailed route | no violation | 10 markers (M4 spacing at abutting macro pins) after 30 iterations, 1 h 27 min at 7 threads | `make route-subbank` (`sb5`) |
-| Core clock, top, routed | 889 ps at SS | setup -335 ps at SS (882 of 6,460 endpoints; a request pin into the issue stage), -325 ps on a sub-bank's `scan_out` against the 400 ps output budget; hold -76 ps at SS and -59 ps at FF | `signoff run signoff/bank.toml` (`pdb3`, all but drc) |
-| Top detailed route | no violation | 14 markers after 12 iterations (one spot of the spine, two of them shorts), 2 h 41 min at 8 threads | top route stage (`pdb3`) |
-| Flat timing across both levels | no violation | fails: func SS setup -477 ps and hold -147 ps inside the sub-banks (the second pass's sub-bank), FF hold -165 ps; across the sub-banks' pins setup -338 ps (`scan_out` at SS) and hold -0.1 ps (FF); shift hold -45 ps on the mesh link | `checks/flat_timing.sh` (`pdb3`) |
+| Sub-bank detailed route | no violation | 10 markers (M4 spacing at abutting macro pins) after 30 iterations, 1 h 27 min at 7 threads (`sb5`); the same 10 after the hold ECO's reroute of 7,300 nets, 1 h 23 min at 6 threads (`sb6`) | `make route-subbank`, `make eco-subbank` |
+| Core clock, top, routed | 889 ps at SS | setup -110.5 ps at SS (673 of 6,432 endpoints, -26.5 ns; a sub-bank's `beat_valid` into the return registers along the spine), -101.6 ps on the `ret1_data` outputs against their 400 ps budget, -37.0 ps at TT and -11.7 ps at FF on the mesh link; hold -5.8 ps at TT and -24.6 ps at FF (the AXI slave into the register file) | `signoff run signoff/bank.toml` (`pdb4`, all but drc) |
+| Top detailed route | no violation | 0 markers after 10 iterations (13,465 after the first), 2 h 05 min at 10 threads | top route stage (`pdb4`) |
+| Flat timing across both levels | no violation | fails: func SS setup -291.7 ps inside the sub-banks (their own way-select miss) and -115.3 ps across the pins (into the return registers), hold met (+11.4 ps); FF hold -24.7 ps (the AXI slave into the register file); shift SS passes, shift FF hold -24.7 ps (the same path) | `checks/flat_timing.sh` (`pdb4`, `sb6`) |
 | Sub-bank starting utilization | 53% | 52.95% | CI flow, floorplan report |
-| SLVT share | at most 25% of cells | 0% of the sub-bank's 20,081 cells, 6.99% of the top's 23,911, on the second pass's final databases; not rerun | `checks/targets.tcl` |
+| SLVT share | at most 25% of cells | 0.00% of the sub-bank's 21,500 cells (1 cell), 2.42% of the top's 22,681 | `checks/targets.tcl` (`pdb4`, `sb6`) |
 | Sub-bank cells | about 24,000 | 14,964 at synthesis | `signoff run signoff/subbank.toml` |
 | Top cells | about 14,000 | 11,058 at synthesis (six sub-bank instances included) | `signoff run signoff/bank.toml` |
-| Outline | 1.5 : 1, channels at most 12 um | 637.48 x 424.98 um (1.500), channels 11.96 um, spine 55.3 um | `checks/targets.tcl` on the second pass's final databases |
-| Clock trees, SS | `axi_clk` registers matched to the core's (review R10) | sub-bank: port registers at 207 to 309 ps, mean 252.6 ps (`sb5`); top: core registers mean 863.4 ps, `axi_clk` registers 921.2 ps (+57.8 ps), sub-bank clock pins 305.5 ps ahead of the core registers (`pdb3`) | `flow/lib/port_latency.tcl`, `checks/clock_tree.tcl` |
-| Static IR drop | 3% (0.5% sub-bank, 2.5% top) | sub-bank 1.04% on VDD and VSS at `u_check_b0` (`sb5`); top 2.60% on VDD and 2.66% on VSS in the spine's centre (`pdb3`) | `signoff run` at each level |
-| DRC, LVS, sub-bank | no marker beyond a stock block's | DRC (a run of its own) and LVS pass; the router's 10 M4 spacing markers stand in the routing check | `signoff run signoff/subbank.toml` (`sb5`) |
-| DRC, LVS, top | no marker beyond a stock block's | LVS: two shorts (the router's markers); DRC: not finished (stopped after 1 h 25 min) | `signoff run signoff/bank.toml` (`pdb3`) |
-| `signoff`, sub-bank | SIGNOFF PASS | 20 checks pass in the recorded run, LVS among them, and DRC and mutants (29 of 30, 20 of 20) pass in their own run; routing, ir, slack, clocks and electrical are open, each in `signoff/pending`; the record check failed only on the pending row that this record removes | `signoff run signoff/subbank.toml --record` (`sb5`, all but drc and mutants), and `--only drc,mutants` |
-| `signoff`, top | SIGNOFF PASS | SIGNOFF FAIL with drc in a run of its own: 20 checks pass, macros among them; routing fails (14 markers), and ir, lvs, slack, clocks, electrical and levels are open, each in `signoff/pending`. The run was recorded in `runs/signoff.csv` | `signoff run signoff/bank.toml --record` (`pdb3`, all but drc) |
+| Outline | 1.5 : 1, channels at most 12 um | 637.48 x 424.98 um (1.500), channels 11.96 um between the sub-banks and 10.08 um across the abutment | `checks/targets.tcl` (`pdb4`, `sb6`) |
+| Clock trees, SS | `axi_clk` registers matched to the core's (review R10) | sub-bank: registers 207 to 324 ps, port registers' mean 253.2 ps (`sb6`); top: core registers 577.8 to 650.9 ps (mean 606.7 ps, was 863.4), `axi_clk` registers 44.9 ps earlier on average (27.2 ps at FF), sub-bank clock pins 218.2 ps ahead of the core registers against the 252.6 ps aimed at on placement estimates (`pdb4`) | `flow/lib/port_latency.tcl`, `checks/clock_tree.tcl` |
+| Static IR drop | 3% (0.5% sub-bank, 2.5% top) | sub-bank 1.04% on VDD and VSS at `u_check_b0` (`sb6`); top 3.28% on VDD and 3.33% on VSS at the clock buffers in the spine's centre (`pdb4`; 2.60% and 2.66% on `pdb3`) | `signoff run` at each level |
+| DRC, LVS, sub-bank | no marker beyond a stock block's | DRC (a run of its own) and LVS pass; the router's 10 M4 spacing markers stand in the routing check | `signoff run signoff/subbank.toml` (`sb6`) |
+| DRC, LVS, top | no marker beyond a stock block's | LVS passes; DRC: not finished by this record (a run of its own) | `signoff run signoff/bank.toml` (`pdb4`) |
+| `signoff`, sub-bank | SIGNOFF PASS | SIGNOFF PARTIAL: 20 checks pass in the recorded run, LVS among them, and DRC and mutants (30 of 30, 20 of 20) pass in their own run; routing, ir, slack, clocks and electrical are open, each in `signoff/pending` | `signoff run signoff/subbank.toml --record` (`sb6`, all but drc and mutants), and `--only drc,mutants` |
+| `signoff`, top | SIGNOFF PASS | recorded run: SIGNOFF FAIL, 20 checks pass; crossings failed on the scan inputs that the new `func` false paths make asynchronous, and routing, lvs and clocks only on their pending rows, which this record removes; all four pass in a rerun on the same layout with the crossing listed. Open: ir, slack, electrical, levels; drc not finished | `signoff run signoff/bank.toml --record` (`pdb4`, all but drc), `--only crossings,routing,lvs,clocks` |
 
-`signoff/pending` lists every miss with its figure. The sub-bank's worst paths are now data paths in its channels:
-the way-select register's fanout tree into the line register's input gates, whose wires the global route detours
-through the full channels (one stage of 368 ps on the global route's estimate). Of `sb4`'s 916 pins over the slew
-limit, 242 were AO21 and 223 AO221 inputs and 31 scan inputs; `sb5`, with its chains along columns, has 817. The top's worst paths are the long wires from the south edge across a row of
-sub-banks, where no buffer can stand, and the derate on about 860 ps of clock latency. Next: repair at the top's
-global route (a trial there took the estimate from -319 to -188 ps), a top tree built without the sub-banks'
-insertion delay and delayed at its register root, the way-select fanout split per channel, and the top rebuilt on
-the current sub-bank. A hold-only ECO round on the routed sub-bank stopped with DRT-1231; the sub-bank has no ECO
-file.
+`signoff/pending` lists every miss with its figure. The sub-bank's worst path is the way-select register's fanout
+into the line register's input gates across a channel: a 125-load buffer (347 ps), an AO22x1 on 45 fF of channel wire
+(246 ps), and a capture on the gated line clock 67 ps before the launch. Its 804 slew misses are on the same wires.
+The top's misses are now the return path from the sub-banks into the return registers and out of `ret1_data`, the
+mesh link's long spine wires, and 25 ps of hold where the routed `axi_clk` tree came out early of the core's. Next:
+an ECO file for the top (the mesh and return wires, and the `axi_clk` root delay on the routed tree), the line clock
+delayed for useful skew and the way-select fanout split per channel in the sub-bank, and IR at both levels.
 
 The SRAM Liberty views are typical-only, with a clock-to-output of 218 ps and 50 ps setup and hold,
 so every timing figure that includes an SRAM pin is an estimate.
