@@ -287,6 +287,8 @@ Not done
 --------
 
 The top has no ECO file, so the mesh and return wires and the ``axi_clk``
-root delay stand as routed. The placement stage of ``pdb4`` ran before the
+root delay stand as routed. The top's DRC run cut the GDS into 551 windows
+and finished 16 in its first six minutes at 4 jobs; it was stopped to land,
+so the top has no DRC result. The placement stage of ``pdb4`` ran before the
 scan ports' ``func`` constraints changed; every later stage read the new
 ones. ``make signoff`` was not run end to end.

@@ -73,7 +73,7 @@ Which run each figure comes from:
 | Clock trees, SS | `axi_clk` registers matched to the core's (review R10) | sub-bank: registers 207 to 324 ps, port registers' mean 253.2 ps (`sb6`); top: core registers 577.8 to 650.9 ps (mean 606.7 ps, was 863.4), `axi_clk` registers 44.9 ps earlier on average (27.2 ps at FF), sub-bank clock pins 218.2 ps ahead of the core registers against the 252.6 ps aimed at on placement estimates (`pdb4`) | `flow/lib/port_latency.tcl`, `checks/clock_tree.tcl` |
 | Static IR drop | 3% (0.5% sub-bank, 2.5% top) | sub-bank 1.04% on VDD and VSS at `u_check_b0` (`sb6`); top 3.28% on VDD and 3.33% on VSS at the clock buffers in the spine's centre (`pdb4`; 2.60% and 2.66% on `pdb3`) | `signoff run` at each level |
 | DRC, LVS, sub-bank | no marker beyond a stock block's | DRC (a run of its own) and LVS pass; the router's 10 M4 spacing markers stand in the routing check | `signoff run signoff/subbank.toml` (`sb6`) |
-| DRC, LVS, top | no marker beyond a stock block's | LVS passes; DRC: not finished by this record (a run of its own) | `signoff run signoff/bank.toml` (`pdb4`) |
+| DRC, LVS, top | no marker beyond a stock block's | LVS passes; DRC: no result (the deck's 551 windows need about three hours at 4 jobs; stopped to land) | `signoff run signoff/bank.toml` (`pdb4`) |
 | `signoff`, sub-bank | SIGNOFF PASS | SIGNOFF PARTIAL: 20 checks pass in the recorded run, LVS among them, and DRC and mutants (30 of 30, 20 of 20) pass in their own run; routing, ir, slack, clocks and electrical are open, each in `signoff/pending` | `signoff run signoff/subbank.toml --record` (`sb6`, all but drc and mutants), and `--only drc,mutants` |
 | `signoff`, top | SIGNOFF PASS | recorded run: SIGNOFF FAIL, 20 checks pass; crossings failed on the scan inputs that the new `func` false paths make asynchronous, and routing, lvs and clocks only on their pending rows, which this record removes; all four pass in a rerun on the same layout with the crossing listed. Open: ir, slack, electrical, levels; drc not finished | `signoff run signoff/bank.toml --record` (`pdb4`, all but drc), `--only crossings,routing,lvs,clocks` |
 
