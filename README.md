@@ -35,6 +35,12 @@ Since the last record (records in `runs/top-clock-feed.rst`):
 - The sub-bank has a hold ECO (`flow/subbank/eco.tcl`); the ECO stage now also reroutes the signal nets of the
   cells beside each new one, which cured the DRT-1231 stop. Hold passes at every corner.
 - A new part of the `reset_both` test catches the sub-bank's last surviving mutant (30 of 30).
+- The top has an ECO file (`flow/bank/eco.tcl`). On the routed, extracted wires it sets the register tree's root
+  delay, each sub-bank pin's delay and the `axi_clk` root delay again by the clock stage's rules, then repairs slew,
+  setup and hold. On the routed database of `pdb4` (run `pdb5`, the ECO file of this commit) it added 2 buffers at
+  the register tree's root, 1 at four sub-bank pins and 4 at the `axi_clk` root, and its repairs left an estimate of
+  -53.0 ps setup and +10.0 ps hold at SS and FF. That run's detailed route and sign-off have not finished, so no
+  sign-off figure comes from it yet.
 - The rebuilt top routes with no marker and passes LVS. Its setup miss at SS fell from -335 to -110.5 ps and its
   worst hold from -76 to -25 ps; its slew misses from 716 to 367.
 
@@ -82,8 +88,9 @@ into the line register's input gates across a channel: a 125-load buffer (347 ps
 (246 ps), and a capture on the gated line clock 67 ps before the launch. Its 804 slew misses are on the same wires.
 The top's misses are now the return path from the sub-banks into the return registers and out of `ret1_data`, the
 mesh link's long spine wires, and 25 ps of hold where the routed `axi_clk` tree came out early of the core's. Next:
-an ECO file for the top (the mesh and return wires, and the `axi_clk` root delay on the routed tree), the line clock
-delayed for useful skew and the way-select fanout split per channel in the sub-bank, and IR at both levels.
+the top's ECO run to sign-off, the sub-bank's read path (both sides of the line register miss at SS: -293.9 ps into
+it, -195.5 ps out of it into `chunk_data` in `sb6`, so useful skew on the line clock alone can't close it), and IR at both
+levels.
 
 The SRAM Liberty views are typical-only, with a clock-to-output of 218 ps and 50 ps setup and hold,
 so every timing figure that includes an SRAM pin is an estimate.
