@@ -261,6 +261,46 @@ macros.
      - 0
      - 0
      - 3,173
+   * - top ECO on pdb4's routed database (pdb5)
+     - 8ca0be4
+     - bank
+     - ECO repairs (changed nets on global routes); detailed route stopped with DRT-1231
+     - -53.0
+     - -973
+     - +10.0
+     - not read
+     - not read
+     - not read
+   * - top grid with 0.312 um M5 straps (pdn_t)
+     - not committed (0.312 um M5 straps)
+     - bank
+     - global route, repair, second route
+     - -541.2
+     - -49,207
+     - -141.6
+     - 0
+     - not run
+     - not read
+   * - release run, sub-bank (make signoff)
+     - 8ca0be4 (sub-bank stages through global route from 3e83700)
+     - subbank
+     - GDS, signoff
+     - -293.9
+     - -79,700
+     - +3.5
+     - 0
+     - 10
+     - 3,188
+   * - release run, top (make signoff), before the global route's repair
+     - 8ca0be4
+     - bank
+     - global route
+     - -193.1
+     - not read
+     - -78.3
+     - 0
+     - not run
+     - not read
 
 Records
 -------
@@ -273,3 +313,4 @@ Records
 - `Top detailed route and the first pass of both levels <top-route-first.rst>`_
 - `Line-clock gate per side and the top's sub-bank clock feed <line-clock-split.rst>`_
 - `Top clock feed, repair at global route and a hold ECO for the sub-bank <top-clock-feed.rst>`_
+- `Top ECO, the spine's M5 straps and the first release run <top-eco.rst>`_

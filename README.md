@@ -22,27 +22,21 @@ since, with the bank outline of 637.48 x 424.98 um (270,917 um2, 1.500 to 1) tha
 utilization gives. The remaining misses are physical, and a later RTL change needs a reason from a report, a review
 entry or a failing test.
 
-Since the last record (records in `runs/top-clock-feed.rst`):
+Since the last record (records in `runs/top-eco.rst`):
 
-- The top's sub-bank clock pins stay off the tree builder and get a buffered feed of their own (`clock_off_tree`
-  and `feed_subbanks` in `flow/bank/clock.tcl`); delay buffers at the register tree's root cover the slowest feed
-  plus the sub-bank's port latency. The tree builder had balanced the top's registers to the line register's
-  500 ps in the view. Core registers now sit at 626.6 ps at SS (was 863.4), and the clock stage ends at -24.5 ps
-  setup with 1,593 hold buffers (was -185.1 ps with 4,031).
-- The bank's scan ports are timed in `shift` only, as the architecture budgets them; in `func` their hold checks
-  stand and their setup paths are false. The testbench drives random `scan_in` in every cycle with `scan_en` low.
-- The top repairs on its global route's parasitics (`groute_repair`) and is then routed again from scratch.
-- The sub-bank has a hold ECO (`flow/subbank/eco.tcl`); the ECO stage now also reroutes the signal nets of the
-  cells beside each new one, which cured the DRT-1231 stop. Hold passes at every corner.
-- A new part of the `reset_both` test catches the sub-bank's last surviving mutant (30 of 30).
-- The top has an ECO file (`flow/bank/eco.tcl`). On the routed, extracted wires it sets the register tree's root
-  delay, each sub-bank pin's delay and the `axi_clk` root delay again by the clock stage's rules, then repairs slew,
-  setup and hold. On the routed database of `pdb4` (run `pdb5`, the ECO file of this commit) it added 2 buffers at
-  the register tree's root, 1 at four sub-bank pins and 4 at the `axi_clk` root, and its repairs left an estimate of
-  -53.0 ps setup and +10.0 ps hold at SS and FF. That run's detailed route and sign-off have not finished, so no
-  sign-off figure comes from it yet.
-- The rebuilt top routes with no marker and passes LVS. Its setup miss at SS fell from -335 to -110.5 ps and its
-  worst hold from -76 to -25 ps; its slew misses from 716 to 367.
+- An ECO file for the top (`flow/bank/eco.tcl` of commit `8ca0be4`) set the register tree's root delay, each
+  sub-bank pin's delay and the `axi_clk` root delay again on the routed, extracted wires by the clock stage's rules,
+  then repaired slew, setup and hold. On `pdb4`'s routed database (run `pdb5`) its repairs left an estimate of
+  -53.0 ps setup and +10.0 ps hold at SS and FF, from -110.5 ps and -23.1 ps, but its detailed route stopped after
+  4 h 16 min at 3 threads with DRT-1231 (no access point) on a station flop's scan-enable pin. The file is withdrawn
+  until that route is mended, so the top's ECO stage takes the routed database as it is.
+- Wider M5 straps in the top's spine cut its drop in a copy of `pdb4`'s layout from 3.28% to 1.48% (run `irw`).
+  The grid rebuilt with 0.312 um straps (run `pdn_t`) took 7% of M5, and on the same placement and clock tree as
+  the release run's it entered timing repair at -230.5 ps setup and -156.0 ps hold, against -193.1 ps and -78.3 ps,
+  and left the global-route stage at -541.2 ps and -141.6 ps. The flow keeps 0.12 um straps, and the drop stays open.
+- `make signoff` runs from an emptied build folder (the release run, 12 threads). The sub-bank is through its
+  sign-off, with `sb6`'s figures to the picosecond and SIGNOFF OPEN on its pending rows. The top was in its
+  global-route stage when this was written, and the run resumes from its cached stages.
 
 Which run each figure comes from:
 
@@ -77,10 +71,10 @@ Which run each figure comes from:
 | Top cells | about 14,000 | 11,058 at synthesis (six sub-bank instances included) | `signoff run signoff/bank.toml` |
 | Outline | 1.5 : 1, channels at most 12 um | 637.48 x 424.98 um (1.500), channels 11.96 um between the sub-banks and 10.08 um across the abutment | `checks/targets.tcl` (`pdb4`, `sb6`) |
 | Clock trees, SS | `axi_clk` registers matched to the core's (review R10) | sub-bank: registers 207 to 324 ps, port registers' mean 253.2 ps (`sb6`); top: core registers 577.8 to 650.9 ps (mean 606.7 ps, was 863.4), `axi_clk` registers 44.9 ps earlier on average (27.2 ps at FF), sub-bank clock pins 218.2 ps ahead of the core registers against the 252.6 ps aimed at on placement estimates (`pdb4`) | `flow/lib/port_latency.tcl`, `checks/clock_tree.tcl` |
-| Static IR drop | 3% (0.5% sub-bank, 2.5% top) | sub-bank 1.04% on VDD and VSS at `u_check_b0` (`sb6`); top 3.28% on VDD and 3.33% on VSS at the clock buffers in the spine's centre (`pdb4`; 2.60% and 2.66% on `pdb3`) | `signoff run` at each level |
+| Static IR drop | 3% (0.5% sub-bank, 2.5% top) | sub-bank 1.04% on VDD and VSS at `u_check_b0` (`sb6`); top 3.28% on VDD and 3.33% on VSS at the clock buffers in the spine's centre (`pdb4`; 2.60% and 2.66% on `pdb3`); top 1.48% on both rails with 0.36 um M5 shapes laid over the spine's straps in a copy of `pdb4`'s layout (`irw`), a change that the flow does not take (`runs/top-eco.rst`) | `signoff run` at each level |
 | DRC, LVS, sub-bank | no marker beyond a stock block's | DRC (a run of its own) and LVS pass; the router's 10 M4 spacing markers stand in the routing check | `signoff run signoff/subbank.toml` (`sb6`) |
 | DRC, LVS, top | no marker beyond a stock block's | LVS passes; DRC: no result (the deck's 551 windows need about three hours at 4 jobs; stopped to land) | `signoff run signoff/bank.toml` (`pdb4`) |
-| `signoff`, sub-bank | SIGNOFF PASS | SIGNOFF PARTIAL: 20 checks pass in the recorded run, LVS among them, and DRC and mutants (30 of 30, 20 of 20) pass in their own run; routing, ir, slack, clocks and electrical are open, each in `signoff/pending` | `signoff run signoff/subbank.toml --record` (`sb6`, all but drc and mutants), and `--only drc,mutants` |
+| `signoff`, sub-bank | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, DRC, LVS and mutants (30 of 30, 20 of 20) among them; routing, ir, slack, clocks and electrical are open, each in `signoff/pending` | `make signoff` (release run, commit `8ca0be4`, 17 min at 12 jobs; the same figures as `sb6`) |
 | `signoff`, top | SIGNOFF PASS | recorded run: SIGNOFF FAIL, 20 checks pass; crossings failed on the scan inputs that the new `func` false paths make asynchronous, and routing, lvs and clocks only on their pending rows, which this record removes; all four pass in a rerun on the same layout with the crossing listed. Open: ir, slack, electrical, levels; drc not finished | `signoff run signoff/bank.toml --record` (`pdb4`, all but drc), `--only crossings,routing,lvs,clocks` |
 
 `signoff/pending` lists every miss with its figure. The sub-bank's worst path is the way-select register's fanout
@@ -88,7 +82,7 @@ into the line register's input gates across a channel: a 125-load buffer (347 ps
 (246 ps), and a capture on the gated line clock 67 ps before the launch. Its 804 slew misses are on the same wires.
 The top's misses are now the return path from the sub-banks into the return registers and out of `ret1_data`, the
 mesh link's long spine wires, and 25 ps of hold where the routed `axi_clk` tree came out early of the core's. Next:
-the top's ECO run to sign-off, the sub-bank's read path (both sides of the line register miss at SS: -293.9 ps into
+the top's ECO with a detailed route that completes, the sub-bank's read path (both sides of the line register miss at SS: -293.9 ps into
 it, -195.5 ps out of it into `chunk_data` in `sb6`, so useful skew on the line clock alone can't close it), and IR at both
 levels.
 
