@@ -301,6 +301,16 @@ macros.
      - 0
      - not run
      - not read
+   * - release run, top (make signoff)
+     - 8ca0be4
+     - bank
+     - global route, repair, second route
+     - -202.4
+     - -21,095
+     - -22.0
+     - 0
+     - not run
+     - not read
 
 Records
 -------

@@ -116,7 +116,7 @@ global routes compare one change:
      - -193.1, -78.3
      - -230.5, -156.0
    * - setup and hold after repair and the second route (ps)
-     - not finished when this was written
+     - -202.4, -22.0
      - -541.2, -141.6
 
 Both first routes end without overflow, but the wider straps took 7.3% of
@@ -143,7 +143,13 @@ The sub-bank's sign-off took 17 minutes at 12 jobs.
 
 The top's stages up to global route gave the same placement and clock tree
 as ``pdn_t`` above (-150.6 ps at placement with ideal clocks, -16.0 ps and
-+7.4 ps hold after the tree). The clone is then moved to the commit that
-withdraws the ECO file, which changes no input of those stages, and the run
-goes on from its cached stages. It had not reached the top's sign-off when
-this was written, so ``make signoff`` has not yet run from end to end.
++7.4 ps hold after the tree). Its global-route stage ended without overflow
+at -202.4 ps setup (TNS -21.1 ns) and -22.0 ps hold, where ``pdb4``'s ended
+at -124.4 ps and -11.1 ps. ``pdb4`` was placed on ``sb5``'s views and
+before the scan ports' setup paths became false in ``func``, so the two
+placements differ in their inputs. The paths behind the difference were
+not read. The clone was then moved to ``31c80a6``, which withdraws the ECO
+file and changes no input of the stages before it, and the top's stages
+went on from the cached global route (``make final-bank``). It had not
+reached the top's sign-off when this was written, so ``make signoff`` has
+not yet run from end to end.

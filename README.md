@@ -35,8 +35,9 @@ Since the last record (records in `runs/top-eco.rst`):
   the release run's it entered timing repair at -230.5 ps setup and -156.0 ps hold, against -193.1 ps and -78.3 ps,
   and left the global-route stage at -541.2 ps and -141.6 ps. The flow keeps 0.12 um straps, and the drop stays open.
 - `make signoff` runs from an emptied build folder (the release run, 12 threads). The sub-bank is through its
-  sign-off, with `sb6`'s figures to the picosecond and SIGNOFF OPEN on its pending rows. The top was in its
-  global-route stage when this was written, and the run resumes from its cached stages.
+  sign-off, with `sb6`'s figures to the picosecond and SIGNOFF OPEN on its pending rows. The top's global-route
+  stage ended without overflow at -202.4 ps setup and -22.0 ps hold (`pdb4`: -124.4 ps and -11.1 ps), and the top
+  was in detailed route when this was written. The run resumes from its cached stages.
 
 Which run each figure comes from:
 
