@@ -311,6 +311,16 @@ macros.
      - 0
      - not run
      - not read
+   * - release run, top (make final-bank)
+     - 31c80a6
+     - bank
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
 
 Records
 -------

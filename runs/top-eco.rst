@@ -150,6 +150,9 @@ before the scan ports' setup paths became false in ``func``, so the two
 placements differ in their inputs. The paths behind the difference were
 not read. The clone was then moved to ``31c80a6``, which withdraws the ECO
 file and changes no input of the stages before it, and the top's stages
-went on from the cached global route (``make final-bank``). It had not
-reached the top's sign-off when this was written, so ``make signoff`` has
-not yet run from end to end.
+went on from the cached global route (``make final-bank``). The worst paths
+at the global route are the mesh link's inputs into the station flops
+(``mesh_west_out[86]`` at -202.4 ps). The detailed route ended with 0
+markers after 10 iterations (14,505 after the first), in 1 h 46 min at 12
+threads. The run had not reached the top's sign-off when this was written,
+so ``make signoff`` has not yet run from end to end.

@@ -36,8 +36,10 @@ Since the last record (records in `runs/top-eco.rst`):
   and left the global-route stage at -541.2 ps and -141.6 ps. The flow keeps 0.12 um straps, and the drop stays open.
 - `make signoff` runs from an emptied build folder (the release run, 12 threads). The sub-bank is through its
   sign-off, with `sb6`'s figures to the picosecond and SIGNOFF OPEN on its pending rows. The top's global-route
-  stage ended without overflow at -202.4 ps setup and -22.0 ps hold (`pdb4`: -124.4 ps and -11.1 ps), and the top
-  was in detailed route when this was written. The run resumes from its cached stages.
+  stage ended without overflow at -202.4 ps setup and -22.0 ps hold (`pdb4`: -124.4 ps and -11.1 ps). Its worst
+  paths are the mesh link's inputs into the station flops. The top's detailed route ended with 0 markers after 10
+  iterations (1 h 46 min), and the top was in its finish stage when this was written. The run resumes from its
+  cached stages.
 
 Which run each figure comes from:
 
