@@ -4,18 +4,17 @@ Data bank specification
 
 The Lepidolite-LLC data bank is one 96 KiB bank of a last-level cache slice in
 ASAP7. It holds 12 ways of 64 sets with 128-byte lines, and a line is four
-256-bit chunks. The tag pipeline outside the bank resolves hits, so every
-request names its set and way, and the bank reads or writes whole lines. Each
-chunk is stored with a (266,256) SEC-DED code. A line leaves the bank as four
-beats, critical chunk first, and the first beat is sampled by the receiver
-eight cycles after the request was accepted, for every sub-bank and both
-ports. The bank also hosts the station of the chip's east-west mesh link.
+256-bit chunks. Hits are resolved by the tag pipeline outside the bank. A
+request therefore names its set and way, and the bank reads or writes whole
+lines. Each chunk is stored with a (266,256) SEC-DED code. A line leaves the
+bank as four beats, critical chunk first, with the same latency from all
+sub-banks to both ports. The bank also hosts the station of the chip's
+east-west mesh link.
 
 The core clock is 1.125 GHz (889 ps) at the slow corner. The design is built
 at two levels, one hardened sub-bank placed six times and the top around it.
-What is seen at the pins and registers is specified in the Bank interface
-specification. This document gives the block's structure, floorplan, clocking
-and budgets.
+The behaviour at the pins and registers, the latency included, is specified in
+the Bank interface specification.
 
 Levels and names
 ================
@@ -41,18 +40,18 @@ Levels and names
 
 The planned cells are estimates. Synthesis gives 16,167 cells for the
 sub-bank, 2,798 of them flops, and 11,064 for the top, macros and the clock
-gate included. The layout adds taps and buffers, and the routed sub-bank
-holds about 25,100 instances and the routed top about 26,400. Sub-bank
-``s`` holds way ``2s`` (way A, way bit 0) and way ``2s+1`` (way B, way bit 1),
-so a request's sub-bank is ``way[3:1]`` and its way bit is ``way[0]``. Ways 12
-to 15 have no sub-bank. The package ``bank_pkg`` holds the geometry constants
-and the ECC matrix.
+gate included. The layout adds taps and buffers, and the routed sub-bank holds
+about 25,100 instances and the routed top about 26,400. Sub-bank ``s`` holds
+way ``2s`` (way A, way bit 0) and way ``2s+1`` (way B, way bit 1). A request's
+sub-bank is therefore ``way[3:1]`` and its way bit is ``way[0]``. Ways 12 to
+15 have no sub-bank. The package ``bank_pkg`` holds the geometry constants and
+the ECC matrix.
 
 The sub-bank parameter ``CORRECTORS`` sets the number of correctors (default
-4, accepted 2 to 4). The sub-bank is always instantiated with its default and
-never with an override at the instance, so the hardened sub-bank and the RTL
-simulated inside the top are the same design. The sign-off configurations are
-``signoff/subbank.toml`` and ``signoff/bank.toml``.
+4, accepted 2 to 4). The sub-bank is instantiated with its default and without
+an override at the instance, because the hardened sub-bank and the RTL
+simulated inside the top must be the same design. The sign-off configurations
+are ``signoff/subbank.toml`` and ``signoff/bank.toml``.
 
 The flow finds the following instances by name.
 
@@ -104,9 +103,9 @@ Clocks and modes
      - generated from ``clk`` by division by 2 outside the bank, its rising
        edges aligned at the pins with every other rising edge of ``clk``
 
-The two clocks are synchronous. Every path between them is an ordinary
-single-cycle path of one core period (889 ps), the closest spacing of a
-launching and a capturing edge, and no data crosses through a synchronizer.
+The two clocks are synchronous. A path between them is timed as an ordinary
+single-cycle path of one core period (889 ps), which is the closest spacing of
+a launching and a capturing edge, and no data passes through a synchronizer.
 The reset pins are the only asynchronous inputs.
 
 .. list-table::
@@ -133,7 +132,7 @@ Resets
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
 asynchronous at the pins and active low. Each passes a two-flop synchronizer
-of its own clock (``reset_sync``) and is then applied synchronously, because
+(``reset_sync``) on its clock and is then applied synchronously, because
 the kit's scan flops have no asynchronous reset. The synchronizer flops are
 plain flops and are not on a scan chain.
 
@@ -154,35 +153,34 @@ plain flops and are not on a scan chain.
      - both resets applied at one ``clk`` edge
      - repair pointers, error counts, status, error address, error injection
 
-The top drives each sub-bank's ``rst_n`` from the synchronized core reset, and
-the sub-bank registers it once more before use, so the sub-bank's registers
-are reset one edge after the top's. The AXI slave uses the synchronized AXI
-reset in both clock domains, and its core-clock side samples it at ``clk``
-edges. The register file is clocked by ``clk`` and is reset at every ``clk``
-edge at which both synchronized resets are applied. The mesh station has no
+The top drives each sub-bank's ``rst_n`` from the synchronized core reset. The
+sub-bank registers it once more before use, and its registers are therefore
+reset one edge after the top's. The AXI slave uses the synchronized AXI reset
+in both clock domains, and its core-clock side samples it at ``clk`` edges.
+The register file is clocked by ``clk`` and is reset at each ``clk`` edge at
+which both synchronized resets are applied. The mesh station has no
 reset, and neither reset touches the link.
 
-For the core reset, let ``j`` be the first ``clk`` edge that samples
-``rst_n`` low and ``k`` the first that samples it high again. The top's
-registers are reset at edges ``j+2`` to ``k+1`` and the sub-banks' at ``j+3``
-to ``k+2``. The request ports show ``ready`` low from the cycle after
-``j+1``, and ``ready`` returns in the cycle after ``k+2``, when the last
-sub-bank reset edge has passed, so the first transfer is accepted at edge
-``k+3``. The AXI reset follows the same pattern in ``axi_clk`` edges, and the
-first AXI transfer after it is accepted at ``axi_clk`` edge ``k+3``.
+For the core reset, let ``j`` be the first ``clk`` edge that samples ``rst_n``
+low and ``k`` the first that samples it high again. The top's registers are
+reset at edges ``j+2`` to ``k+1`` and the sub-banks' at ``j+3`` to ``k+2``.
+The request ports hold ``ready`` low until the last sub-bank reset edge has
+passed. The AXI reset follows the same pattern in ``axi_clk`` edges. The edges
+at which the ports stop and resume are given in the Bank interface
+specification (section Resets).
 
 Minimum lengths
 ---------------
 
-One reset edge clears every register that has a reset, because the reset is
-applied synchronously to all of them and every valid bit of the pipeline is
-among them. Requests in flight therefore need no extra reset length. A write
+One reset edge clears all registers that have a reset, because the reset is
+applied synchronously to them and the valid bits of the pipeline are among
+them. Requests in flight therefore need no extra reset length. A write
 already at the macro pins completes, which is why a fill cut by a reset leaves
-its line undefined. A reset needs one clean sample at the first synchronizer
-stage to take effect. A level that changes between edges can lose one sample
-at each end to metastability, so a low level of L cycles gives at least L - 1
-reset edges. The second synchronizer stage and the sub-bank's own stage delay
-the pulse but do not shorten it.
+its line undefined. A reset takes effect after one clean sample at the first
+synchronizer stage. A level that changes between edges can lose one sample
+at each end to metastability, and a low level of L cycles therefore gives at
+least L - 1 reset edges. The second synchronizer stage and the extra stage in
+the sub-bank delay the pulse but do not shorten it.
 
 The register file needs both resets applied at one ``clk`` edge. Counting
 ``clk`` edges from the first one after both pins fall, the core reset is
@@ -192,7 +190,9 @@ cycle of clock phase and one lost sample), and the second stage and the
 core-clock register add three edges, so the AXI reset is applied in the core
 domain from edge 7 at the latest. At the end the core reset is released
 first and is still applied at edge L + 2. A joint low level of L ``clk``
-cycles therefore gives at least L - 4 edges at which both are applied.
+cycles therefore gives at least L - 4 edges at which both are applied. The
+table compares these figures with the minimum lengths of the Bank interface
+specification (section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -245,21 +245,21 @@ Memories
      - M1 to M4
      - 4
 
-Sizes, pins and blockages are taken from the kit's LEF. Both macros have
-their VDD and VSS pins as M4 stripes across the macro, so the sub-bank's M5
-straps pass over them and connect from above. The kit provides a Liberty
-view at the typical corner only, with a clock-to-output delay of 218 ps and
-setup and hold of 50 ps on every input. These timing figures are estimates
-and so is every slack that depends on them. The constraints derate the
-macros' delays by 10% at every corner.
+Sizes, pins and blockages are taken from the kit's LEF. Both macros have their
+VDD and VSS pins as M4 stripes across the macro, and the sub-bank's M5 straps
+pass over them and connect from above. The kit provides a Liberty view at the
+typical corner only, with a clock-to-output delay of 218 ps and setup and hold
+of 50 ps on each input. These timing figures are estimates, and so are the
+slacks that depend on them. The constraints derate the macros' delays at all
+corners (section Constraints by mode).
 
 On a rising edge with ``ce_in`` at 1 the macro writes the word if ``we_in`` is
 1, and ``rd_out`` takes the word as it was before the edge. With ``ce_in`` at
 0, ``rd_out`` becomes unknown. The read path therefore ANDs each way's outputs
-with a registered way select before the OR (section Read path). Every macro is
-instantiated in a wrapper (``sram_64x256``, ``sram_64x28``), and the project
-writes the behavioural models, because the kit ships only stubs for these two
-macros.
+with a registered way select before the OR (section Read path). Each macro is
+instantiated in a wrapper (``sram_64x256``, ``sram_64x28``). The behavioural
+models are written by the project, because the kit ships only stubs for these
+two macros.
 
 Each way of a sub-bank has data subarrays 0 to 3, spare subarray 4 and check
 macros 0 and 1, addressed by the set. Check macro ``m`` holds the check bits
@@ -281,7 +281,7 @@ of chunks ``2m`` and ``2m+1``.
      - written 0, never read
      - written 0, never read
 
-A fill chunk's data is written to its subarray in the chunk's own cycle. The
+A fill chunk's data is written to its subarray in that chunk's cycle. The
 check word of a pair is written with the pair's second chunk, and the
 sub-bank holds the first chunk's 10 check bits until then.
 
@@ -290,8 +290,8 @@ Repair
 
 Each way has a repair pointer in the register file, an enable and a 2-bit
 index ``f``. With the pointer enabled, chunk ``k`` is stored in subarray
-``k`` for ``k < f`` and in subarray ``k+1`` for ``k >= f``, so subarray ``f``
-is retired and the spare takes the top place. With the pointer disabled,
+``k`` for ``k < f`` and in subarray ``k+1`` for ``k >= f``. Subarray ``f``
+is then retired and the spare takes the top place. With the pointer disabled,
 chunk ``k`` is in subarray ``k`` and the spare is unused. The check macros
 have no spare.
 
@@ -338,15 +338,15 @@ have no spare.
 A sub-bank samples its way's pointer once per line, at a read's or
 eviction's request register (E2) and at a fill's index-0 transfer, whose
 pointer it keeps for the fill's later chunks. Software changes a pointer only
-under the rule given in the Bank interface specification (section Repair), so a
-line is always read with the mapping it was written with.
+under the rule of the Bank interface specification (section Repair), which
+ensures that a line is read with the mapping it was written with.
 
 Pipeline
 ========
 
 A request is accepted at edge E0 and its first beat is sampled by the
-receiver at E8. The stage count is the same for every sub-bank and both
-ports, so a farther sub-bank gets longer wires in the same cycles, never an
+receiver at E8. The stage count is the same for all sub-banks and both
+ports. A farther sub-bank gets longer wires in the same cycles rather than an
 extra stage.
 
 .. list-table::
@@ -386,9 +386,10 @@ extra stage.
      - beats 0 to 3 sampled by the receiver
      - outside
 
-The beats carry chunks ``c``, ``c+1``, ``c+2`` and ``c+3`` modulo 4, where
-``c`` is the critical chunk. The 6-to-2 return merge is combinational between
-E6 and E7, so the far sub-banks and the near ones see the same stage count.
+The order of the chunks in the beats is given in the Bank interface
+specification (section Latency and beats), with ``c`` as the critical chunk.
+The 6-to-2 return merge is combinational between E6 and E7, which gives the
+far sub-banks and the near ones the same stage count.
 
 Read path
 ---------
@@ -399,14 +400,14 @@ next to it. The repair shift then moves chunks ``f`` and up by one subarray.
 The shift from subarray 3 to chunk 2 is the one long wire of the stage and
 crosses the port band.
 
-The way select is registered at E3 from the request register's way bit in
-one copy per facing pair of data subarrays and one per pair of check macros.
-Each copy drives only the AND-OR of its own pair and is placed in that
-pair's channel, because a single register fanned out to every macro output
-bit through a buffer tree across the sub-bank. The sequencer takes the way
-bit from a register of its own. All three kinds carry the ``keep``
-attribute, since synthesis would otherwise merge registers that hold the
-same bit. Bit 0 of a copy selects way A and bit 1 way B.
+The way select is registered at E3 from the request register's way bit, in one
+copy per facing pair of data subarrays and one per pair of check macros. Each
+copy drives only the AND-OR of its pair and is placed in that pair's channel,
+because a single register reached the macro output bits only through a buffer
+tree across the sub-bank. The sequencer takes the way bit from a separate
+register. All three kinds carry the ``keep`` attribute, since synthesis would
+otherwise merge registers that hold the same bit. Bit 0 of a copy selects way
+A and bit 1 way B.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +428,7 @@ same bit. Bit 0 of a copy selects way A and bit 1 way B.
      - ``u_sequencer.access_way$_DFF_P_``
 
 Each corrector selects its chunk of the step from the line register and
-computes the syndrome, ``ecc_encode(data) ^ check``. Its code word register
+computes the syndrome. Its code word register
 holds the chunk's 256 data bits and the 10-bit syndrome, which is all that
 the check bits contribute. In the next cycle the syndrome inverts the data
 bit whose column it equals, and the corrected and uncorrectable flags are
@@ -442,20 +443,21 @@ Corrector schedule
 The beat select chain takes its source from the sequencer's ``pick_source``
 register, which is kept in four copies, one per 64-bit slice of the beat data
 (``pick_source[4k + i]`` for slice ``k`` and corrector ``i`` in the netlist),
-with the flags on the copy of slice 0. A single copy drove every bit of the
-select through a buffer tree across the band and missed setup by 166 ps in
-the routed sub-bank.
+with the flags on the copy of slice 0. The copies are needed because a single
+copy drove all bits of the select through a buffer tree across the band and
+missed setup by 166 ps in the routed sub-bank.
 
-Corrector ``i`` serves chunks ``i``, ``i + CORRECTORS`` and so on, and has its
-own code word register. In the cycle that ends at E5 + ``p``, every corrector
-takes from the line register its own chunk of the earliest beat at or after
-``p``, with its syndrome. The chunk of beat ``p``, chunk ``(c + p) mod 4``, is
-thus in its corrector's register at E5 + ``p`` at the latest, and it stays
-there until it has been corrected and taken through the beat select chain into
-the beat register at E6 + ``p``. A corrector moves on to its next chunk only
-after the beat it holds has been taken, so the beat rate is the same for 2, 3
-and 4 correctors. The line register holds the line from E4 until E8, which is
-also the earliest edge at which the sub-bank's next line arrives.
+Corrector ``i`` serves chunks ``i``, ``i + CORRECTORS`` and so on, and has a
+code word register of its own. In the cycle that ends at E5 + ``p``, each
+corrector takes from the line register the chunk that it serves of the
+earliest beat at or after ``p``, with its syndrome. The chunk of beat ``p``,
+chunk ``(c + p) mod 4``, is thus in its corrector's register at E5 + ``p`` at
+the latest. It stays there until it has been corrected and taken through the
+beat select chain into the beat register at E6 + ``p``. A corrector moves on
+to its next chunk only after the beat it holds has been taken, which keeps the
+beat rate the same for 2, 3 and 4 correctors. The line register holds the line
+from E4 until E8, which is also the earliest edge at which the sub-bank's next
+line arrives.
 
 .. list-table:: Chunks served by each corrector
    :header-rows: 1
@@ -481,7 +483,7 @@ also the earliest edge at which the sub-bank's next line arrives.
      -
      -
 
-A corrector with a single chunk takes it in every cycle. The next table
+A corrector with a single chunk takes it in each cycle. The next table
 gives the chunk that a shared corrector holds at each edge, with a dash where
 it has none left for the line. The beat of the chunk in bold is taken at the
 next edge.
@@ -544,21 +546,19 @@ Timing is closed at ``CORRECTORS`` = 4, where each corrector reads the one
 chunk of the line register beside it. At 2 or 3, a shared corrector selects
 between chunks in both stacks (chunk 0 in the left stack and chunk 3 in the
 right at 3, chunks 1 and 3 at 2), about 100 um apart. Such a build keeps its
-function and beat rate but needs its own timing work on that select. Serving
+function and beat rate, but that select needs timing work of its own. Serving
 the chunks of one stack per corrector would shorten the select but break the
 beat rate, which is why the assignment stays interleaved.
 
 Issue stage
 -----------
 
-The issue stage applies the order, busy and reservation rules of the
-Bank interface specification (section Issue and order). A sub-bank is busy for
-four cycles per read or eviction, because the line occupies the line register
-and the beat register for four cycles. A fill reserves its sub-bank from its
-index-0 transfer to its index-3 transfer and writes one chunk per cycle. Each
-port issues at most one read or eviction per four cycles, because a line
-takes its return port for four beats. At most one of the sub-bank's two
-request inputs is valid in a cycle.
+The issue stage applies the order, busy and reservation rules of the Bank
+interface specification (section Issue and order). The busy time of a read or
+eviction follows from the line occupying the line register and the beat
+register for four cycles, and the limit per port from a line taking its return
+port for four beats. A fill writes one chunk per cycle. At most one of the
+sub-bank's two request inputs is valid in a cycle.
 
 Units
 =====
@@ -596,7 +596,7 @@ Sub-bank ports
 --------------
 
 Inputs come from the top's E1 issue register and outputs go to the top's E7
-return registers. Every signal pin is on the sub-bank's port edge.
+return registers. All signal pins are on the sub-bank's port edge.
 
 .. list-table::
    :header-rows: 1
@@ -639,11 +639,11 @@ them with the valid bits.
 Floorplan
 =========
 
-The outline is a rectangle 1.5 times as wide as tall, about 631 x 421 um,
-with its height shared with the slice's other banks. Six sub-banks stand in
-two rows of three around a horizontal spine. Every sub-bank's port edge faces
-the spine, so the north row is mirrored about the horizontal axis (MX). The
-plain channels between sub-banks in a row are at most 12 um, the
+The outline is a rectangle 1.5 times as wide as tall, about 631 x 421 um, with
+its height shared with the slice's other banks. Six sub-banks stand in two
+rows of three around a horizontal spine. The port edges of the sub-banks face
+the spine, and the north row is therefore mirrored about the horizontal axis
+(MX). The plain channels between sub-banks in a row are at most 12 um, the
 specification's limit.
 
 .. code-block:: text
@@ -660,20 +660,22 @@ specification's limit.
         south pin band, 10 um, pins over about 220 um in front of sb1
 
 The spine, about 51 um tall, crosses the bank from west to east between the
-rows. Its centre,
-between sb1 and sb4, holds the request buffers, the issue stage, the
-encoder, the return merge and the AXI block. The mesh link runs along the
-spine on M6, with its station flops and repeaters in the spine's rows, and
-its pins lie on the west and east edges within the spine's height. The south
-pins lie across about 220 um in front of sb1 and the channels beside it. Each
-crosses sb1 as one M7 wire between a buffer at the pin, in a 10 um band along
-the south edge, and a buffer at the spine's south edge, at the pin's x, the
-one on the driving side a BUFx12f. The mesh station's flops (SDFHx4) stand
-in two columns 12 um either side of the centre, each column on the side of
-its own input edge, so the eastbound flops stand west of the centre. Each
-bit has four repeaters (BUFx12f) on each side of its flop, at equal steps
-between its edge pins and the flop, and the flop drives its output side
-through an INVx8.
+rows. Its centre, between sb1 and sb4, holds the request buffers, the issue
+stage, the encoder, the return merge and the AXI block. The mesh link runs
+along the spine on M6, with its station flops and repeaters in the spine's
+rows, and its pins lie on the west and east edges within the spine's height.
+
+The south pins lie across about 220 um in front of sb1 and the channels beside
+it. The net of each pin crosses sb1 as one M7 wire. The wire runs from a
+buffer at the pin, in a 10 um band along the south edge, to a buffer at the
+spine's south edge at the pin's x. The buffer on the driving side is a
+BUFx12f.
+
+The mesh station's flops (SDFHx4) stand in two columns 12 um either side of
+the centre. Each column is on the side of its input edge, which places the
+eastbound flops west of the centre. Each bit has four repeaters (BUFx12f) on
+each side of its flop, at equal steps between its edge pins and the flop, and
+the flop drives its output side through an INVx8.
 
 Sub-bank arrangement
 --------------------
@@ -681,8 +683,8 @@ Sub-bank arrangement
 Drawn for the south row (port edge north), the macros stand in two stacks of
 three rows. Each row is a facing pair, way A's subarray mirrored (MY) west of
 a channel of about 33 um and way B's subarray (R0) east of it. Both macros
-have their pins toward the channel, so bit ``i`` of both ways meets at the
-same height across it and the way AND-OR is short.
+have their pins toward the channel. Bit ``i`` of both ways therefore meets at
+the same height across it, which keeps the way AND-OR short.
 
 .. code-block:: text
 
@@ -705,11 +707,11 @@ pair 3, way A's two (``cA0``, ``cA1``) west of the channel and way B's two
 east of it, with check macro 0 of each way above its macro 1. The top of the
 right stack is left open to the band, where the right side's correctors and
 the beat merge are placed. The way AND-OR, the way select copies, the line
-register and the left side's correctors sit in the channels. The repair shift
-runs on vertical layers between neighbouring pairs, except the shift from
-subarray 3 to chunk 2, which crosses the port band. The band along the port
-edge holds the request, write and beat registers and the pins, and carries the
-write bus, the beat merge and that shift.
+register and the left side's correctors are placed in the channels. The repair
+shift runs on vertical layers between neighbouring pairs, except the shift
+from subarray 3 to chunk 2, which crosses the port band. The band along the
+port edge holds the request, write and beat registers and the pins, and
+carries the write bus, the beat merge and that shift.
 
 Layers and pins
 ---------------
@@ -754,10 +756,9 @@ specification, are the following.
      - none
      - 0
 
-Each eastbound bit ``i`` enters on the west edge and leaves on the east edge
-at the same height and on the same layer, and each westbound bit likewise,
-so that abutting banks line up. The heights themselves are set by the
-neighbours.
+The mesh pin heights, and the rule by which abutting banks line up, are given
+in the Bank interface specification (section Mesh link). The heights are set
+by the neighbours.
 
 Sizes
 -----
@@ -812,11 +813,11 @@ recomputed from the first synthesis.
      - 48,826 um²
 
 At 53.1% the sub-bank core is 45.6% macros and 7.6% cells, and it holds
-cells of up to 2,598 um² (about 23,600 cells) at exactly 53%. Every further
+cells of up to 2,598 um² (about 23,600 cells) at exactly 53%. Each further
 1,000 cells per sub-bank add about 208 um² of core, or 1.0 um of sub-bank
 height and 2.1 um of bank height. The top's 14,000 cells, about 1,800 um²
-with the mesh flops, fill little of its area, so the top is limited by
-wiring rather than by area.
+with the mesh flops, fill little of its area, and the top is therefore
+limited by wiring rather than by area.
 
 Wire budgets
 ------------
@@ -860,43 +861,46 @@ is why they use both layers.
 Power grid and IR drop
 ======================
 
-The sub-bank has M1 and M2 rails along the cell rows and M5 straps, which
-also reach the macros' M4 power stripes. Its power pins are the M5 straps.
-The top has its own M1, M2 and M5 grid in the spine and the bands, M8 straps
+The sub-bank has M1 and M2 rails along the cell rows and M5 straps, which also
+reach the macros' M4 power stripes. Its power pins are the M5 straps. The top
+has an M1, M2 and M5 grid of its own in the spine and the bands, M8 straps
 with via stacks down to the sub-banks' M5 and to the spine's grid, and M9
 straps over the whole bank. Each stack has at most seven rows of cuts, so that
-its M6 and M7 pads (0.52 um) meet the wide-metal and enclosure rules. The
-south band holds one pair of 1.6 um M8 straps. The spine holds four: one in
-each margin beside the mesh pin band and two over the band, whose stacks stand
-in the gaps that the mesh pin table leaves under their straps. Over each row
-of sub-banks the M8 straps are 0.8 um wide and 0.56 um apart, and they
-alternate between the rails, so every M5 strap of a sub-bank meets a stack of
-its own rail every 2.72 um from one end to the other. The north row's straps
-are mirrored with the row, so each sub-bank has its stacks at the same places
-in its own coordinates. The bank is fed at assumed bumps, 16 um pads at
-a 50 um pitch per rail, about 100 per rail over the outline. Each pad is
-modelled as source points spread over its area, not as one point.
+its M6 and M7 pads (0.52 um) meet the wide-metal and enclosure rules.
 
-The sub-bank's own analysis holds its M5 straps ideal, so the drop along them
-between the top's stacks and the sub-bank's vias falls in the top's share.
-A 0.12 um M5 strap has 4.0 ohm/um, and a stack of seven cuts on each of V5,
-V6 and V7 has 4.0 ohm. The worst load is under the check macros, where one
-strap takes 0.4 mA at each of 16 vias within 11.5 um. With a stack every
-21.6 um per rail, the strap and its stacks alone drop about 110 mV there,
-and more at a strap's end when it is fed from one side only. At 2.72 um they
-drop 8 mV, which leaves the rest of the top's 17.5 mV for M8 and M9. A 0.8 um
-M8 strap needs 0.5 um of spacing where a 1.6 um one needs 1.0 um, so the
-narrow straps give twice the stacks of wide ones in the same height.
+The south band holds one pair of 1.6 um M8 straps. The spine holds four, one
+in each margin beside the mesh pin band and two over the band. The stacks of
+the two over the band stand in the gaps that the mesh pin table leaves under
+them. Over each row of sub-banks the M8 straps are 0.8 um wide and 0.56 um
+apart and alternate between the rails. Each M5 strap of a sub-bank thus meets
+a stack of its rail every 2.72 um along its length. The north row's straps are
+mirrored with the row, which puts the stacks at the same places in the
+coordinates of each sub-bank.
+
+The bank is fed at assumed bumps, 16 um pads at a 50 um pitch per rail, about
+100 per rail over the outline. Each pad is modelled as source points spread
+over its area rather than as one point.
 
 The specification's limit is a static drop of 3% per rail. Because the drops
 of the two levels add, it is shared out as 0.5% inside the sub-bank (from its
 M5 pins down) and 2.5% at the top (from the pads to the sub-banks' pins and
-the spine's cells). Every 64x256 macro is taken as active at 4 mW and every
-64x28 at 1 mW, so the macros draw 44 mW per sub-bank and 264 mW in the bank.
+the spine's cells). Each 64x256 macro is taken as active at 4 mW and each
+64x28 at 1 mW. The macros then draw 44 mW per sub-bank and 264 mW in the bank.
 Over a sub-bank that is 1.26 W/mm² from the macros alone. Spread over about
 100 pads, the bank's macros draw under 4 mA per pad at 0.7 V. Cell power comes
 from the activity of the testbench's sustained run. These power figures are
 assumptions of the specification, not measurements.
+
+The sub-bank's analysis holds its M5 straps ideal, and the drop along them
+between the top's stacks and the sub-bank's vias therefore falls in the top's
+share. A 0.12 um M5 strap has 4.0 ohm/um, and a stack of seven cuts on each of
+V5, V6 and V7 has 4.0 ohm. The worst load is under the check macros, where one
+strap takes 0.4 mA at each of 16 vias within 11.5 um. With a stack every 21.6
+um per rail, the strap and its stacks alone drop about 110 mV there, and more
+at a strap's end when it is fed from one side only. At 2.72 um they drop 8 mV,
+which leaves the rest of the top's 17.5 mV for M8 and M9. A 0.8 um M8 strap
+needs 0.5 um of spacing where a 1.6 um one needs 1.0 um. Narrow straps
+therefore give twice as many stacks as wide ones in the same height.
 
 Clock trees
 ===========
@@ -904,58 +908,72 @@ Clock trees
 Both clock pins enter on the south edge near sb1, and their wires cross sb1
 on M7 to roots at the spine centre.
 
-- The sub-bank has one ``clk`` tree, with the line register's gated branch
-  below ``u_line_gate``. The macros leave four regions free of them: the two
-  channels and the band above each stack. Each region gets a tree of its
-  own, with one root buffer for its ungated registers and one copy of the
-  line gate (``u_icg_east_channel``, ``u_icg_east_band``,
-  ``u_icg_west_band`` beside the original) on the same clock, enable and
-  test enable for its part of the line register. The tree builder places
-  its buffers without regard to the macros and they are legalized
-  afterwards, because it treats every group of touching macros as one
-  obstruction, and the group of the middle columns and the check macros
-  covered the open area above the right stack. The SRAM clock pins are
-  balanced with the registers, so the paths into and out of the macros see
-  no planned skew. The tree builder would put the macros on a tree of their
-  own, so their clock pins are held off the net while the tree is built,
-  and each then gets a leaf buffer of its own, fed from the parent of the
-  nearest register leaf.
-- The top's ``clk`` tree feeds each sub-bank's clock pin early by the
-  latency of the sub-bank's port registers (the registers that capture from
-  its inputs or launch its outputs), so that they see the clock at the same
-  time as the top's registers. The flow measures that latency on the
-  finished sub-bank as the port registers' mean. The sub-banks' clock pins
-  are held off the tree builder, which builds the top's register tree alone,
-  and each pin gets a feed of its own: a root buffer in the south band, one
-  wire across sb1 to a hub buffer in the spine's centre, a buffer about
-  every 50 um along the spine's middle to each column, and one buffer for
-  each pin. The feed is slower than the target, so delay buffers at the
-  register tree's root make the registers' mean arrival the slowest feed
-  plus the port latency, and delay buffers at each pin then bring every pin
-  to the registers' mean less the port latency, at the slow corner. All six
-  placements use the same hardened sub-bank and so the same latency. Fed
-  through the tree builder instead, each pin was fed early by the latest
-  register latency in the sub-bank's view (its clock-tree-path arcs, which
-  belong to the line register), and the top's registers were balanced to
-  that at about 860 ps, spread over 190 ps.
-- The ``axi_clk`` tree has the same mean insertion at its registers as the
-  core registers. Its own tree is short, so buffers at its root add the
-  difference at the slow corner, to within one buffer. The project's own
-  script measures the skew between the two trees at SS and FF, because paths
-  between the AXI slave and the register file have little hold margin
-  otherwise.
-- At the top, the tree's taps often fall on a sub-bank. They are placed
-  without regard to the sub-banks and legalized to the nearest row, and long
-  branches are buffered every 50 um, because a tap moved around the
-  sub-banks as an obstruction landed in the south band, 190 um from the
-  spine's registers that it fed.
+Sub-bank tree
+-------------
 
-Flat timing across both levels is closed with extracted parasitics.
+The sub-bank has one ``clk`` tree, with the line register's gated branch below
+``u_line_gate``. The macros leave four regions free of them: the two channels
+and the band above each stack. Each region gets a separate tree, with one root
+buffer for its ungated registers and one copy of the line gate
+(``u_icg_east_channel``, ``u_icg_east_band``, ``u_icg_west_band`` beside the
+original) on the same clock, enable and test enable for its part of the line
+register.
+
+The tree builder places its buffers without regard to the macros, and they are
+legalized afterwards, because the builder treats each group of touching macros
+as one obstruction, and the group of the middle columns and the check macros
+covered the open area above the right stack.
+
+The SRAM clock pins are balanced with the registers, so that the paths into
+and out of the macros see no planned skew. Because the tree builder would put
+the macros on a tree of their own, their clock pins are held off the net while
+the tree is built. Each pin then gets a leaf buffer, fed from the parent of
+the nearest register leaf.
+
+Top tree
+--------
+
+The top's ``clk`` tree feeds each sub-bank's clock pin early by the latency of
+the sub-bank's port registers (the registers that capture from its inputs or
+launch its outputs). The port registers then see the clock at the same time as
+the top's registers. The flow measures that latency on the finished sub-bank
+as the port registers' mean. All six placements use the same hardened sub-bank
+and therefore the same latency.
+
+The sub-banks' clock pins are held off the tree builder, which builds the
+top's register tree alone. Each pin gets a separate feed, made of a root
+buffer in the south band, one wire across sb1 to a hub buffer in the spine's
+centre, a buffer about every 50 um along the spine's middle to each column,
+and one buffer for each pin. The feed is slower than the target. At the slow
+corner, delay buffers at the register tree's root therefore make the
+registers' mean arrival the slowest feed plus the port latency, and delay
+buffers at each pin then bring the pin to the registers' mean less the port
+latency.
+
+The tree builder is not used for these pins, because it fed each pin early by
+the latest register latency in the sub-bank's view (its clock-tree-path arcs,
+which belong to the line register). The top's registers were then balanced to
+that at about 860 ps, spread over 190 ps.
+
+At the top, the tree's taps often fall on a sub-bank. They are placed without
+regard to the sub-banks and legalized to the nearest row, and long branches
+are buffered every 50 um. This is because a tap that was moved around the
+sub-banks as an obstruction landed in the south band, 190 um from the spine's
+registers that it fed.
+
+AXI clock tree
+--------------
+
+The ``axi_clk`` tree has the same mean insertion at its registers as the core
+registers. Its tree is short, and buffers at its root add the difference at
+the slow corner to within one buffer. A script of the project measures the
+skew between the two trees at SS and FF, because the paths between the AXI
+slave and the register file have little hold margin otherwise.
 
 Scan
 ====
 
-Every register except the reset synchronizers becomes a scan flop after
+All registers except the reset synchronizers become scan flops after
 synthesis. Clock gates (``clock_gate``, an ICG cell) take ``scan_en`` as their
 test enable. The RTL ties the scan outputs to 0, and the chains are stitched
 after synthesis.
@@ -995,17 +1013,18 @@ budgets holds in all six placements. Its maximum delays come from the
 farthest placement and its minimum delays are 0 ps. A minimum taken from the
 farthest placement would assume wire delay that the nearest placement lacks
 at FF, and neither level would then add the hold buffers that the nearest
-path needs.
+path needs. Flat timing across both levels is closed with extracted
+parasitics.
 
 The sub-bank's 597 pins span about 125 um of its port edge at a pitch of
 0.192 um on M5, around the clock pin at the centre. From the spine centre, a
 pin of sb1 or sb4 is 26 to 90 um away, and one of a corner sub-bank 175 to
 300 um.
 
-The 862 ps left of the period after setup uncertainty is shared as follows.
-The sub-bank's registers are placed next to its port edge, so its share is
-small. About 250 ps of the top's share goes to clock-to-output, bus fanout,
-the return AND-OR and the repeated wire from a corner sub-bank. The
+The 862 ps left of the period after setup uncertainty is shared as the table
+shows. The sub-bank's registers are placed next to its port edge, which keeps
+its share small. About 250 ps of the top's share goes to clock-to-output, bus
+fanout, the return AND-OR and the repeated wire from a corner sub-bank. The
 sub-bank needs about 110 ps for a pin buffer, up to 100 um of band wire and
 its register.
 
@@ -1032,8 +1051,9 @@ budgets in ``func``. In ``shift`` the bank gives the tester 2.5 ns at its
 scan pins and the sub-bank's scan ports take 3.0 ns, which leaves 500 ps for
 the top's wiring between them.
 
-The bank's own port budgets are those of the Bank interface specification. The
-internal share of each is the period less 27 ps and the outside budget.
+The bank's port budgets are those of the Bank interface specification. The
+inside share of each is the period less the 27 ps of setup uncertainty and the
+outside budget.
 
 .. list-table::
    :header-rows: 1
@@ -1067,9 +1087,8 @@ internal share of each is the period less 27 ps and the outside budget.
      - 862 ps
      - south pin to the AXI registers and back
 
-Budgets count from the clock edge as it arrives, on average, at the bank's
-own registers, so the insertion delay of the bank's trees neither adds to
-nor takes from them.
+Because budgets count from the mean clock arrival at the bank's registers, the
+insertion delay of the bank's trees neither adds to nor takes from them.
 
 Constraints by mode
 ===================
@@ -1104,23 +1123,23 @@ Constraints by mode
      - budgets on ``axi_clk``
      - the same budgets
    * - ``scan_in``, ``scan_out``
-     - at the bank, hold only (on ``clk`` for chains 0 to 26 and on
-       ``axi_clk`` for chain 27); at the sub-bank, 560 ps like its other
+     - hold only at the bank (on ``clk`` for chains 0 to 26 and on
+       ``axi_clk`` for chain 27), and 560 ps at the sub-bank like its other
        pins
      - 2.5 ns input and output at the bank, 3.0 ns at the sub-bank
    * - SRAM macros
      - cell delays derated by 10%
      - cell delays derated by 10%
    * - drive and load
-     - a BUFx4 at every input, 4 fF on every output
+     - a BUFx4 at each input, 4 fF on each output
      - the same
 
 The macros' derate is twice the on-chip variation, because they have only a
 typical view. In ``func`` the setup paths from the bank's ``scan_in`` and to
-its ``scan_out`` are false, because ``scan_en`` holds every scan flop's scan
-input deselected and nothing samples the chain outputs. The testbench drives
-``scan_in`` with random data in every cycle of every run, which the
-gate-level runs on the stitched netlist carry to the scan inputs. These
+its ``scan_out`` are false, because ``scan_en`` holds the scan inputs of the
+scan flops deselected and nothing samples the chain outputs. The testbench
+drives ``scan_in`` with random data in each cycle of each run, and the
+gate-level runs on the stitched netlist carry it to the scan inputs. These
 paths cross a row of sub-banks, where no buffer can stand. There are no
 other timing exceptions.
 
@@ -1137,8 +1156,8 @@ Estimates
 The following figures rest on the typical-only SRAM abstract and are
 estimates:
 
-- the macros' clock-to-output delay (218 ps) and setup and hold (50 ps)
-- every slack on a path into or out of a macro, at every corner, such as the
+- the macros' timing figures given under Memories
+- the slack of each path into or out of a macro at all corners, such as the
   E3 to E4 path, which has 644 ps after the clock-to-output for the way
   AND-OR, the repair shift and the wire to the line register
 - the sub-bank's timing model and the bank's Liberty views, which contain
