@@ -8,17 +8,16 @@ request ports, two return ports, an AXI4-Lite slave for the repair pointers
 and the error log, and it hosts one station of the chip's east-west mesh
 link. Port 0 carries hit reads, returned on return port 0. Port 1 carries
 evictions, returned on return port 1, and fills. A read or eviction returns
-its line as four beats, critical chunk first, and the first beat is sampled
-by the receiver eight cycles after the request was accepted.
-
-All ports except the AXI4-Lite slave are on ``clk``.
+its line as four beats, critical chunk first, at a fixed latency (section
+Latency and beats).
 
 Ports
 =====
 
 Budgets are the delays outside the bank, counted from the clock edge as it
 arrives on average at the bank's registers. Minimum delays are 0 ps. The
-AXI4-Lite budgets are on ``axi_clk`` and all others on ``clk``.
+AXI4-Lite ports and their budgets are on ``axi_clk``, and all other ports on
+``clk``.
 
 Clocks and resets
 -----------------
@@ -383,15 +382,30 @@ Mesh link
      - westbound link to the west neighbour
 
 Bit ``i`` of a direction enters and leaves at the same height and on the same
-layer on the two edges. The mesh pins are M6 pins on a band of M6 tracks at
-a 0.064 um pitch, from 197.264 um to 236.624 um above the bank's south edge.
-The band keeps four gaps of ten tracks under the power grid's M8 straps,
-centred at 208.752, 211.952, 221.936 and 225.136 um, where the grid's via
-stacks stand. The other tracks are taken in order from the bottom, eastbound
-bit ``i`` and then westbound bit ``i``, so eastbound bit 0 lies at 197.264 um
-and westbound bit 287 at 236.624 um. An abutting bank must use the same
-heights. The floorplan stage writes the full table to
-``reports/mesh_pins.tsv`` in the top's build folder.
+layer on the two edges, and an abutting bank must use the same heights. The
+mesh pins are M6 pins on a band of M6 tracks at a 0.064 um pitch. The band
+keeps four gaps of ten tracks under the power grid's M8 straps, where the
+grid's via stacks stand. The other tracks are taken in order from the bottom,
+eastbound bit ``i`` and then westbound bit ``i``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Height above the south edge (um)
+   * - eastbound bit 0
+     - 197.264
+   * - westbound bit 0
+     - 197.328
+   * - gaps of ten tracks, centred at
+     - 208.752, 211.952, 221.936 and 225.136
+   * - eastbound bit 287
+     - 236.560
+   * - westbound bit 287
+     - 236.624
+
+The floorplan stage writes the full table to ``reports/mesh_pins.tsv`` in the
+top's build folder.
 
 Scan ports
 ----------
@@ -426,9 +440,8 @@ Scan ports
      - 2.5 ns in ``shift``
      - chain outputs, tied to 0 in the RTL
 
-Chains 0 to 26 shift on ``clk`` and chain 27 on ``axi_clk``. The scan ports
-have budgets only in ``shift``; in functional operation only their hold
-checks stand.
+The scan ports have budgets only in ``shift``, and in functional operation
+only their hold checks apply. The clock of each chain is given under Scan.
 
 Request ports
 =============
@@ -437,12 +450,12 @@ A transfer happens at a rising ``clk`` edge at which ``valid`` and ``ready``
 are both 1, and the request fields are sampled at that edge. Each port has a
 two-entry input buffer. ``ready`` is 1 in a cycle when the buffer held at most
 one entry after the previous edge and the core is not in reset. ``ready``
-never depends on ``valid`` in the same cycle. As with AXI, a sender keeps
+does not depend on ``valid`` in the same cycle. As with AXI, a sender keeps
 ``valid`` and the fields stable until the transfer happens.
 
 A read on port 0 returns the line on return port 0. An eviction on port 1 is
-a read of the line returned on return port 1. Every read and every eviction
-returns exactly four beats. Return ports have no back-pressure, so the
+a read of the line returned on return port 1. Each read and eviction
+returns four beats. Return ports have no back-pressure, so the
 receiver must take every beat.
 
 A fill is four transfers on port 1 with ``req1_op`` at 1 and chunk index 0,
@@ -510,7 +523,7 @@ Latency and beats
 Without contention, the first beat of a read or eviction accepted at edge E0
 is sampled by the receiver at edge E0 + 8, so ``retN_valid`` is 1 in the
 cycle after edge E0 + 7. Beats 1 to 3 are sampled at E0 + 9 to E0 + 11. This
-holds for every sub-bank and both ports. A request issued later than the edge
+holds for all sub-banks and both ports. A request issued later than the edge
 after its acceptance returns its beats later by the same number of cycles.
 The four beats of a request are always on consecutive cycles.
 
@@ -524,7 +537,7 @@ content.
    * - Field
      - Content
    * - ``retN_data``
-     - the chunk's data as the decoder returns it (see "Error correction")
+     - the chunk's data as the decoder returns it (section Error correction)
    * - ``retN_chunk``
      - the chunk index, ``(c + p) mod 4`` for beat ``p``
    * - ``retN_id``
@@ -592,10 +605,10 @@ the line still reads back clean.
 A pointer may be changed only while its way holds no valid line, has no
 accepted read or eviction outstanding and no unfinished fill. No request to
 that way may be offered until the B response of the pointer write has been
-received. The B response follows the register update, and every request
-accepted after it uses the new pointer. After a change, every line of the
-way is undefined until it is filled again. A pointer change outside this
-rule leaves the lines of that way, and every request to it, undefined.
+received. The B response follows the register update, and requests
+accepted after it use the new pointer. After a change, the lines of the
+way are undefined until they are filled again. A pointer change outside this
+rule leaves the lines of that way, and all requests to it, undefined.
 
 Register map
 ============
@@ -643,7 +656,7 @@ or bit 0 set is not mapped. Unused bits read 0 and ignore writes.
      - error injection into fills
 
 A read of any other address returns 0 with SLVERR (2'b10), and a write to it
-is ignored with SLVERR. Every access to a mapped address gets OKAY, including
+is ignored with SLVERR. An access to a mapped address gets OKAY, including
 a write to ``UE_ADDR``, which changes nothing. A byte lane whose ``wstrb`` bit
 is 0 keeps its value, and for ``STATUS`` such a lane clears nothing.
 
@@ -703,8 +716,8 @@ is 0 keeps its value, and for ``STATUS`` such a lane clears nothing.
      - RW
      - 0
      - number of beats with the corrected (``CE_COUNT``) or uncorrectable
-       (``UE_COUNT``) flag, saturating at 0xFFFF. A write loads the written
-       value
+       (``UE_COUNT``) flag, saturating at 0xFFFF, and loaded with the
+       written value by a write
    * - 31:16
      - RO
      - 0
@@ -789,8 +802,8 @@ is 0 keeps its value, and for ``STATUS`` such a lane clears nothing.
 Error log
 =========
 
-Every beat that leaves a return port with its corrected flag adds 1 to
-``CE_COUNT`` and sets ``STATUS[0]``. Every beat with its uncorrectable flag
+Each beat that leaves a return port with its corrected flag adds 1 to
+``CE_COUNT`` and sets ``STATUS[0]``. Each beat with its uncorrectable flag
 adds 1 to ``UE_COUNT`` and sets ``STATUS[1]``. Beats on both ports in one
 cycle add 2. An uncorrectable beat loads ``UE_ADDR`` when ``STATUS[1]`` is 0,
 and port 0 is taken first when both ports carry one in the same cycle. When
@@ -813,7 +826,7 @@ value, and a beat sampled in between may be either.
 Error injection
 ===============
 
-While ``INJECT[0]`` is 1, every fill chunk that is written is encoded with
+While ``INJECT[0]`` is 1, each fill chunk that is written is encoded with
 codeword bit ``a`` inverted and, if ``INJECT[1]`` is 1, also bit ``b``.
 Positions 266 to 511 invert nothing, and ``a = b`` with double inverts
 nothing. The injection is applied where the top encodes the chunk, between
@@ -825,7 +838,7 @@ If ``INJECT[2]`` is 0 (one-shot), ``INJECT[0]`` clears after the first chunk
 it was applied to, so exactly one chunk is hit. A read of ``INJECT`` shows
 the cleared enable once a read of the injected line, accepted after the
 fill's last transfer, has returned its first beat. If ``INJECT[2]`` is 1,
-every written chunk is injected until software clears ``INJECT[0]``.
+all written chunks are injected until software clears ``INJECT[0]``.
 
 A fill transfer accepted after the B response of the ``INJECT`` write is
 encoded with the new setting. A transfer accepted earlier may be encoded
@@ -915,8 +928,7 @@ first that samples it high again.
    * - from the cycle after ``j+1``
      - ``req0_ready`` and ``req1_ready`` are 0
    * - from the cycle after ``j+2``
-     - ``ret0_valid`` and ``ret1_valid`` are 0, and so is every other
-       ``retN_`` output
+     - ``ret0_valid`` and ``ret1_valid`` are 0
    * - up to the cycle ending at edge ``k+2``
      - both ``ready`` outputs stay 0
    * - from the cycle after ``k+2``
@@ -934,10 +946,10 @@ A fill whose chunks were not all written leaves its line undefined. Which
 fills finished is not visible at the ports. For a fill sent in order, the
 index-3 transfer is written three edges after its acceptance, because the
 buffer takes it only after the fill's index-0 and index-1 transfers have been
-issued. A fill
-whose index-3 transfer was accepted at edge ``j-4`` or earlier is therefore
-complete. Every other fill that was open or waiting when ``rst_n`` fell is
-taken as cut, and its line as undefined. Every other line keeps its contents.
+issued. A fill whose index-3 transfer was accepted at edge ``j-4`` or earlier
+is therefore complete. Any other fill that was open or waiting when ``rst_n``
+fell is taken as cut, and its line as undefined. All other lines keep their
+contents.
 
 AXI reset
 ---------
@@ -965,22 +977,22 @@ or not at all, and gets no response. A read in progress gets no response.
 Both resets
 -----------
 
-When both resets are asserted together for at least 4 ``axi_clk`` cycles,
-every register of the register file is reset to 0. Each reset then also has
-the effect described above. If they overlap for less, the register file may
-or may not be reset. A joint reset disables every repair pointer, so a line
-written with its way's pointer enabled is undefined after it. A line written
-with its way's pointer disabled keeps its contents, because a disabled
+When both resets are asserted together for at least the joint minimum length,
+all registers of the register file are reset to 0. Each reset then also has
+the effect described above. If they overlap for less, the register file may or
+may not be reset. A joint reset disables all repair pointers, and a line
+written with its way's pointer enabled is therefore undefined after it. A line
+written with its way's pointer disabled keeps its contents, because a disabled
 pointer moves no chunk whatever its index.
 
 Mesh station
 ============
 
-At every rising ``clk`` edge, ``mesh_east_out`` takes the value of
+At each rising ``clk`` edge, ``mesh_east_out`` takes the value of
 ``mesh_east_in`` and ``mesh_west_out`` the value of ``mesh_west_in``, one
 cycle from edge to edge. The station has no reset and no enable, and bit 0
 of each direction, the link's valid bit, passes like any other bit. Flits
-pass during every reset. Before the first clock edge after power-up the
+pass during any reset. Before the first clock edge after power-up the
 outputs are unknown. In ``shift`` the station's flops are on scan chains and
 the outputs carry scan data.
 
@@ -1068,14 +1080,14 @@ resource, or states that the order is free.
        all with no response, a read in progress gets no response
    * - AXI accesses during both resets
      - not accepted, the register file is reset if both are low together
-       for 4 ``axi_clk`` cycles
+       for the joint minimum length
    * - request traffic during an AXI reset alone
      - performed normally, counts and status are updated
    * - request transfers during a core reset
      - not accepted from the cycle after edge ``j+1``, those at ``j+1`` or
        earlier are lost unless finished
    * - error injection on a fill
-     - every written chunk encoded while enabled is injected, a one-shot
+     - each written chunk encoded while enabled is injected, a one-shot
        hits exactly one chunk, discarded transfers are not injected
    * - an ``INJECT`` write while fill transfers wait in port 1's buffer
      - those transfers take the old or the new setting, order free
