@@ -59,17 +59,16 @@ The kit's extraction rules have a single corner, so one SPEF serves every
 corner. The Liberty views are written from the routed layout with propagated
 clocks and without the drivers that the SDC puts on the input pins, because
 the timing model would otherwise count a driver into every arc.
-``write_timing_model`` keeps only the latest clock-to-output of an output,
-so each corner also has an early view (``bank_ss_early.lib``) with each
-output's earliest clock-to-output, to be read with ``read_liberty -min``
-for hold. Their
-arcs run from the clock pins and contain the clock insertion described under
-Clocks.
+``write_timing_model`` keeps only the latest clock-to-output of an output, so
+each corner also has an early view (``bank_ss_early.lib``) with each output's
+earliest clock-to-output, to be read with ``read_liberty -min`` for hold.
+Their arcs run from the clock pins and contain the clock insertion described
+under Clocks.
 
 Pins
 ====
 
-The south edge carries every port except the mesh link, the west and east
+The south edge carries all ports except the mesh link, the west and east
 edges carry the mesh link, and the north edge has no pins.
 
 South edge
@@ -140,10 +139,9 @@ Bits 31 to 25 of ``s_axi_wdata`` are not read, and the same bits of
 West and east edges
 -------------------
 
-Each eastbound bit ``i`` enters on the west edge and leaves on the east
-edge at the same height and on the same layer, and each westbound bit does
-the same from east to west, so abutting banks of the slice line up. The mesh
-pins are M6 pins of 0.256 x 0.032 um.
+The mesh pins are M6 pins of 0.256 x 0.032 um. Their heights, and the rule
+by which abutting banks of the slice line up, are given in the Bank interface
+specification (section Mesh link).
 
 .. list-table::
    :header-rows: 1
@@ -174,34 +172,14 @@ pins are M6 pins of 0.256 x 0.032 um.
      - M6
      - 288
 
-The heights are given by the mesh pin table of ``flow/bank/floorplan.tcl``,
-and an abutting bank must use the same heights. The table takes a band of
-616 M6 tracks at a pitch of 0.064 um, from 197.264 um to 236.624 um above the
-bank's south edge, centred on the spine. Four gaps of ten tracks are kept
-free under the M8 straps of the two power pairs over the band, so that the
-grid's via stacks can stand there. The other 576 tracks are taken from the
-bottom, eastbound bit ``i`` and then westbound bit ``i``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Height above the south edge (um)
-   * - eastbound bit 0
-     - 197.264
-   * - westbound bit 0
-     - 197.328
-   * - gaps of ten tracks, centred at
-     - 208.752, 211.952, 221.936 and 225.136
-   * - eastbound bit 287
-     - 236.560
-   * - westbound bit 287
-     - 236.624
-
-The floorplan stage writes every bit's heights to ``reports/mesh_pins.tsv``
-in the top's build folder. Because the gaps shift every pin above them, an
-abutting bank must copy the whole table, gaps included, and not only the
-pitch and the first height.
+The heights come from the mesh pin table of ``flow/bank/floorplan.tcl``. The
+table takes a band of 616 M6 tracks centred on the spine. Four gaps of ten
+tracks are kept free under the M8 straps of the two power pairs over the
+band, so that the grid's via stacks can stand there, and the other 576 tracks
+carry the link. The floorplan stage writes the heights of each bit to
+``reports/mesh_pins.tsv`` in the top's build folder. Because the gaps shift
+the pins above them, an abutting bank must copy the whole table, gaps
+included, and not only the pitch and the first height.
 
 North edge
 ----------
@@ -214,12 +192,12 @@ Clocks
 ``clk`` is the 889 ps core clock. ``axi_clk`` is ``clk`` divided by 2 in the
 chip's clock generator, outside the bank, and its rising edges must
 coincide at the pins with every other rising edge of ``clk``. The bank times
-every path between the two clocks as a single-cycle path of 889 ps and has
-no synchronizer on data, so the chip must deliver both clocks in phase at
+the paths between the two clocks as single-cycle paths of 889 ps and has no
+synchronizer on data. The chip must therefore deliver both clocks in phase at
 the pins. In ``shift`` both pins carry the same 5 ns clock in phase.
 
 The port budgets count from the clock edge as it arrives, on average, at
-the bank's own registers. The chip must therefore feed each clock pin early
+the bank's registers. The chip must therefore feed each clock pin early
 by the bank's mean insertion, so that the bank's registers see the edge
 when the neighbours' registers do. The Liberty views contain the same
 insertion in their arcs. The top's ``clk`` tree feeds each sub-bank's clock
@@ -245,58 +223,51 @@ pin early by the latency of the sub-bank's port registers, and the
      - 253.2
      - not measured
 
-The skew between the two trees is measured by ``checks/clock_tree.tcl`` at
-SS and FF. In ``pdb6`` the ``axi_clk`` registers arrived 2.5 ps earlier than
-the ``clk`` registers on average at SS (single registers from 130.5 ps
-earlier to 64.2 ps later) and 1.5 ps later at FF (from 110.3 ps earlier to
-58.8 ps later). The port registers of ``clk`` stood up to 53.1 ps from
-their mean at SS against a limit of 44.45 ps, a miss that stands open in
-sign-off. These
+The skew between the two trees is measured by ``checks/clock_tree.tcl`` at SS
+and FF. In ``pdb6`` the ``axi_clk`` registers arrived 2.5 ps earlier than the
+``clk`` registers on average at SS (single registers from 130.5 ps earlier to
+64.2 ps later) and 1.5 ps later at FF (from 110.3 ps earlier to 58.8 ps
+later). The port registers of ``clk`` stood up to 53.1 ps from their mean at
+SS against a limit of 44.45 ps, a miss that stands open in sign-off. These
 figures belong to the routed top of ``pdb6``. The present floorplan has not
-reached the clock tree check, so its insertion and skew are not measured
-yet.
+reached the clock tree check, so its insertion and skew are not measured yet.
 
 Resets
 ======
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both pins
-are asynchronous and active low, and each passes a two-flop synchronizer of
-its own clock inside the bank. The pin to the first synchronizer stage is
+are asynchronous and active low, and each passes a two-flop synchronizer on
+its clock inside the bank. The pin to the first synchronizer stage is
 constrained to one core period (889 ps), without a hold check. The
-behaviour and the minimum lengths are those of the Bank interface
-specification (section Resets), and the Data bank specification (section
-Resets, Minimum lengths) derives the margins.
+behaviour, the minimum lengths and the edges at which the ports stop and
+resume are given in the Bank interface specification (section Resets), and
+the Data bank specification (section Resets, Minimum lengths) derives the
+margins.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
-     - Minimum length
      - Effect when asserted alone
    * - ``rst_n``
-     - low for 8 ``clk`` cycles
      - Clears the request buffers, the issue stage, the fill state, the
-       sub-banks and the return stage. Both ``ready`` outputs are 0 from the
-       cycle after edge ``j+1`` and the first transfer is accepted at edge
-       ``k+3``. Beats sampled after edge ``j+2`` are not driven, and a fill
-       cut by the reset leaves its line undefined. The repair pointers, the
-       error log and the AXI slave keep running.
+       sub-banks and the return stage. Both ``ready`` outputs fall and the
+       return ports stop driving beats, and a fill cut by the reset leaves
+       its line undefined. The repair pointers, the error log and the AXI
+       slave keep running.
    * - ``axi_rst_n``
-     - low for 4 ``axi_clk`` cycles (8 ``clk`` cycles)
      - Clears the AXI slave in both clock domains. A write in progress is
        performed completely or not at all and gets no response, and a read
-       in progress gets no response. The first AXI transfer is accepted at
-       ``axi_clk`` edge ``k+3``. Request traffic continues and the register
-       file keeps its contents.
+       in progress gets no response. Request traffic continues and the
+       register file keeps its contents.
    * - both
-     - both low together for 4 ``axi_clk`` cycles
-     - Each reset has its own effect, and the register file is reset to 0.
-       Every repair pointer is then disabled, so a line written while its
-       way's pointer was enabled is undefined afterwards.
+     - Each reset has its effect, and the register file is reset to 0 if
+       both are held low together for the joint minimum length. The repair
+       pointers are then disabled, and a line written while its way's
+       pointer was enabled is undefined afterwards.
 
-Here ``j`` and ``k`` are the first edges of the reset's own clock that sample
-the pin low and high again. A single pulse of 8 ``clk`` cycles on both pins
-meets all three lengths and is the usual power-up reset. The mesh station
+A single pulse of 8 ``clk`` cycles on both pins meets all three minimum
+lengths and is the usual power-up reset. The mesh station
 has no reset and passes flits during both. Both pins must be held at 1 in
 ``shift``.
 
@@ -307,10 +278,10 @@ Bank
 ----
 
 The bank's budgets are the specification's delays outside the bank, counted
-from the mean clock arrival at the bank's registers. Every minimum delay is
+from the mean clock arrival at the bank's registers. All minimum delays are
 0 ps. The inside share of a path is the period less 27 ps of setup
-uncertainty and the outside budget. Every input is taken as driven by a
-BUFx4 in the neighbour's port band, and every output as loading 4 fF.
+uncertainty and the outside budget. Each input is taken as driven by a
+BUFx4 in the neighbour's port band, and each output as loading 4 fF.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +324,7 @@ BUFx4 in the neighbour's port band, and every output as loading 4 fF.
      -
 
 In ``func`` the setup paths from ``scan_in`` and to ``scan_out`` are false,
-because ``scan_en`` keeps every scan input deselected and nothing samples
+because ``scan_en`` keeps the scan inputs deselected and nothing samples
 the chain outputs. Their hold checks remain. In ``shift`` the functional
 ports keep their functional budgets.
 
@@ -365,17 +336,16 @@ floorplan addresses, and they have not been measured on it after routing.
 Sub-bank
 --------
 
-One set of budgets serves all six placements. The sub-bank's inputs come
-from the top's issue registers (E1) at the spine's centre and its outputs
-go to the top's return registers (E7). Of the 862 ps left after setup
-uncertainty, the top takes 560 ps for its clock-to-output or setup, the bus fanout,
-the return AND-OR and up to about 330 um of repeated wire from the farthest
-pin of a corner sub-bank. The sub-bank keeps 302 ps for a pin buffer, up to
-100 um of band wire and the register next to its port edge. The maximum
-delays come from the farthest placement and the minimum delays are 0 ps,
-because a minimum taken from the farthest placement would assume wire delay
-that the nearest one lacks at FF (Data bank specification, section Timing
-budgets between levels).
+One set of budgets serves all six placements. The sub-bank's inputs come from
+the top's issue registers (E1) at the spine's centre and its outputs go to the
+top's return registers (E7). Of the 862 ps left after setup uncertainty, the
+top takes 560 ps for its clock-to-output or setup, the bus fanout, the return
+AND-OR and up to about 330 um of repeated wire from the farthest pin of a
+corner sub-bank. The sub-bank keeps 302 ps for a pin buffer, up to 100 um of
+band wire and the register next to its port edge. The maximum delays come from
+the farthest placement and the minimum delays are 0 ps, because a minimum
+taken from the farthest placement would assume wire delay that the nearest one
+lacks at FF (Data bank specification, section Timing budgets between levels).
 
 .. list-table::
    :header-rows: 1
@@ -406,13 +376,12 @@ budgets between levels).
      - 3.0 ns
      - 0 ps
 
-The 3.0 ns in ``shift`` are the bank's 2.5 ns at its scan pins plus 500 ps
-for the top's wiring between those pins and a sub-bank. In the release run the
+The 3.0 ns in ``shift`` are the bank's 2.5 ns at its scan pins plus 500 ps for
+the top's wiring between those pins and a sub-bank. In the release run the
 sub-bank's outputs met their budgets at SS except ``scan_out[0]``, which
-missed by 49.9 ps, and their hold checks held at every corner (+21.1 ps at
-FF). Sign-off reports its input paths together with its internal paths,
-whose worst is the read path's -293.9 ps, so the inputs' own slack was not
-read.
+missed by 49.9 ps, and their hold checks held at all corners (+21.1 ps at FF).
+Sign-off reports its input paths together with its internal paths, whose worst
+is the read path's -293.9 ps, and the inputs' slack was therefore not read.
 
 The nearest placements are sb1 and sb4, whose pins lie 26 to 90 um from the
 spine's centre, and the farthest are the corner sub-banks sb0, sb2, sb3 and
@@ -469,16 +438,15 @@ of the present design has reached these checks.
 First-beat latency
 ==================
 
-Without contention, the first beat of a read or eviction is sampled at the
-eighth ``clk`` edge after the request's acceptance, and beats 1 to 3 follow
-on the next three edges. The table is generated by
+The first-beat latency and its bound are defined in the Bank interface
+specification (section Latency and beats). The table is generated by
 ``tests/latency_table.tcl`` from the latency run of the bench at commit
-``0825db2`` (``signoff run signoff/bank.toml --only lock,design,bench``,
-which is what ``make bench`` runs). Each entry covers nine requests on its
-sub-bank and port: both ways with each of the four critical chunks, one at a
-time, and one while the other port is busy on another sub-bank. The script fails,
-and writes nothing, when an entry is unequal to the others, is above 8
-cycles or can't be read from the log.
+``0825db2`` (``signoff run signoff/bank.toml --only lock,design,bench``, which
+is what ``make bench`` runs). Each entry covers nine requests on its sub-bank
+and port: both ways with each of the four critical chunks, one at a time, and
+one while the other port is busy on another sub-bank. The script fails, and
+writes nothing, when an entry is unequal to the others, exceeds the bound or
+cannot be read from the log.
 
 .. include:: latency_table.rst
 
@@ -573,10 +541,10 @@ Scan
 The bank has 28 chains, from ``scan_in[n]`` to ``scan_out[n]``. In
 ``shift``, ``scan_en`` is 1, both reset pins are held at 1 and both clocks
 run at 5 ns (200 MHz) in phase. ``scan_en`` is also the test enable of the
-clock gates and must be 0 in functional operation. Every register except
-the two reset synchronizers is on a chain. Every flop drives its successor
-from its inverted output, so a chain with an odd number of flops returns
-the pattern inverted.
+clock gates and must be 0 in functional operation. All registers except
+the two reset synchronizers are on a chain. Each flop drives its successor
+from its inverted output, and a chain with an odd number of flops therefore
+returns the pattern inverted.
 
 .. list-table:: Chains in the stitch reports of the release run (sub-bank) and ``pdb6`` (top)
    :header-rows: 1
@@ -620,12 +588,12 @@ Estimates
 
 The kit gives the SRAM macros a typical-only Liberty view, with a
 clock-to-output delay of 218 ps and setup and hold of 50 ps, and the
-constraints derate it by 10% at every corner. The following figures rest on
+constraints derate it by 10% at all corners. The following figures rest on
 that view and are estimates:
 
-- every slack of a path into or out of a macro, at every corner
+- the slack of each path into or out of a macro, at all corners
 - the Liberty views of both levels, which contain those paths
 - the macros' power, and the IR drop that it causes
 
-The bump positions, and therefore every IR figure, rest on the assumption
+The bump positions, and therefore all IR figures, rest on the assumption
 given under Power.
