@@ -15,7 +15,8 @@ flat), the closure changes to the plan were reviewed once more in the same
 way, and findings C1 to C4 record that round.
 
 Each row gives the failing case, its severity, the fix, and the test or run
-that covers it. The status column gives the outcome on the commit that the README names.
+that covers it. The status column gives the outcome on the commit that the
+README names.
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +42,8 @@ that covers it. The status column gives the outcome on the commit that the READM
        the gap between rotated pins.
      - global route of the sub-bank's trial floorplan with zero overflow,
        with its record in runs/
-     - passed: zero overflow at global route, after 19 extra router
-       iterations; the channels run near full (runs/ placement record)
+     - passed with zero overflow at global route after 19 extra router
+       iterations, with the channels near full (runs/ placement record)
    * - R2
      - With three correctors grouped as {0,1}, {2}, {3}, critical chunk 0
        needed chunks 0, 1 and 2 in the first pass, two from one corrector.
@@ -87,7 +88,7 @@ that covers it. The status column gives the outcome on the commit that the READM
      - bench run test=reset_core with flits in both directions, each seen at
        the far edge one cycle later, and the four-state simulation with the
        input valid bits at 0 during reset
-     - bench run passed; four-state run not written
+     - bench run passed, four-state run not written
    * - R6
      - A core reset after beats 0 and 1 of a fill. In the first cycle after
        it the bank took beat 2 as the first transfer of a new fill, and
@@ -109,8 +110,8 @@ that covers it. The status column gives the outcome on the commit that the READM
      - The register file is reset only when both resets are asserted. A
        sub-bank samples its way's pointer once per line, and a pointer
        changes only under the software rule.
-     - bench runs test=repair and test=reset_core, repair enabled, a core reset alone in
-       mid-traffic, then reads of lines filled before it
+     - bench runs test=repair and test=reset_core, repair enabled, a core
+       reset alone in mid-traffic, then reads of lines filled before it
      - passed
    * - R8
      - The core reset took effect at a core edge between two AXI edges,
@@ -139,7 +140,7 @@ that covers it. The status column gives the outcome on the commit that the READM
        by about 170 ps at SS.
      - medium
      - The ``axi_clk`` tree has the same insertion at its registers as the
-       core registers, and the project's own script measures the skew
+       core registers, and a script of the project measures the skew
        between the two trees at SS and FF.
      - flat hold timing on the AXI and register file paths at SS and FF,
        and the skew script
@@ -190,8 +191,8 @@ that covers it. The status column gives the outcome on the commit that the READM
        traffic phases on every way, every line read back clean
      - passed
    * - R15
-     - With pairs 3 and 4 of the right stack in the plan's rows, pair 3 in the
-       top row, the right channel's mouth carried the write bus, both right
+     - With pairs 3 and 4 of the right stack in the plan's rows, pair 3 in
+       the top row, the right channel's mouth carried the write bus, both right
        chunks, the shift to chunk 2 and the merged left chunks, more than its
        vertical tracks, and the sub-bank's global route overflowed.
      - medium
@@ -207,16 +208,16 @@ that covers it. The status column gives the outcome on the commit that the READM
        about 100 um apart, so the corrector's 266-bit select adds a 35 to
        50 fF wire to the stage out of the line register, which already
        missed by 196 ps. Assigning correctors by stack instead breaks the
-       beat rate: at two correctors with critical chunk 0, one corrector
+       beat rate. At two correctors with critical chunk 0, one corrector
        would hold chunk 2 until E8 and still owe chunk 3 at E8.
      - low
      - The interleaved assignment stays. Timing is closed at
        ``CORRECTORS`` = 4, where each corrector reads one chunk. A build at
-       2 or 3 keeps its function and needs its own timing work on the
-       shared corrector's select.
-     - tests/run_correctors.sh (function and beat rate at 2 and 3); no
-       timing run at 2 or 3
-     - function covered by the script; timing at 2 and 3 not run
+       2 or 3 keeps its function, and the shared corrector's select needs
+       timing work of its own.
+     - tests/run_correctors.sh for function and beat rate at 2 and 3, and
+       no timing run at 2 or 3
+     - function covered by the script, timing at 2 and 3 not run
    * - C2
      - The spine has 864 M6 tracks and the mesh link takes 576 of them in
        one band. A via stack from M8 to the spine's M5 straps needs an M6
@@ -232,13 +233,13 @@ that covers it. The status column gives the outcome on the commit that the READM
        change, and the pin table in the interface specification
      - open, no routed run yet
    * - C3
-     - If sign-off loads each sub-bank's 102.6 mW at one node, an analysis
-       of the project's own with the current spread over the M5 pins reads
+     - If sign-off loads each sub-bank's 102.6 mW at one node, the
+       project's analysis with the current spread over the M5 pins reads
        lower, but sign-off's ir check still fails and a project script
        cannot stand in for it.
      - medium
      - The top's ir row stays open with a reason that starts with 'tool:'
-       and says what was seen, the own analysis is reported beside it
+       and says what was seen, the project's analysis is reported beside it
        against the same 2.5%, and the README says that ir is not signed off.
        No strap is placed to suit the one node.
      - signoff/pending and the README's table
@@ -254,6 +255,6 @@ that covers it. The status column gives the outcome on the commit that the READM
      - high
      - The top's hold repair works to flat hold across the pins, and the
        sub-bank's timing views carry no clock-port driver in their arcs, so
-       that the top's own hold figure is not 25 ps kind.
+       that the top's hold figure is not 25 ps optimistic.
      - checks/flat_timing.sh at FF in func and shift
      - open, flat hold -24.4 ps (shift, FF) in the last routed run
