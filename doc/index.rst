@@ -5,7 +5,7 @@ Lepidolite-LLC data bank
 The Lepidolite-LLC data bank is one 96 KiB, 12-way bank of a last-level cache
 slice in ASAP7 at 1.125 GHz. Six hardened sub-banks of two ways each stand
 around a central spine that holds the request and return crossbars, the fill
-encoder, the AXI4-Lite register file and the chip's mesh link station. Every
+encoder, the AXI4-Lite register file and the chip's mesh link station. A
 read returns its line as four corrected beats, the first eight cycles after
 acceptance.
 
@@ -19,7 +19,7 @@ acceptance.
        trees, scan, budgets and constraints, with the derived sizes
    * - `Bank interface specification <interface.html>`_
      - ports, transaction rules, latency, register map, error log, resets
-       and the outcome of every meeting of requests
+       and the outcome where requests meet
    * - `Integration notes <integration.html>`_
      - hand-off views, pins, clocks, resets, scan, budgets and power for the
        chip team
