@@ -1,5 +1,7 @@
 # Tests
 
+## Floorplan check
+
 `tests/check_floorplan.tcl` holds a placed block and the flow's settings to the floorplan and scan targets.
 It runs on `build/BLOCK/4_place.odb`, or on the database named by `CHECK_DB`, and exits with 1 on any miss.
 The sub-bank's utilization at the floorplan must be 53% within 1 point, and the top's outline 1.5 times as wide as
@@ -11,7 +13,9 @@ It must fail on `tests/cases/rotated_macro.tcl`, which turns way A's subarray 0 
 
     openroad -exit -no_init tests/cases/rotated_macro.tcl && BLOCK=subbank CHECK_DB=build/subbank/rotated_macro.odb openroad -exit -no_init tests/check_floorplan.tcl; test $? -eq 1
 
-`tests/run_correctors.sh` runs every bench run with the sub-bank's `CORRECTORS` default changed to 2 and to 3 in a
+## Corrector settings
+
+`tests/run_correctors.sh` runs each bench run with the sub-bank's `CORRECTORS` default changed to 2 and to 3 in a
 copy of the RTL, since the bench may not override parameters. It works in `$BUILD/correctors` (`build/correctors` by
 default) and exits with 1 when any run fails.
 
@@ -85,8 +89,8 @@ The IR split must fail on `tests/cases/ir_over_share/`, where the top's VDD drop
 
     SUBBANK_REPORT=tests/cases/ir_over_share/subbank.json BANK_REPORT=tests/cases/ir_over_share/bank.json tclsh checks/ir_split.tcl; test $? -eq 1
 
-The top's own IR figure (`checks/ir_spread.tcl`, each sub-bank's current at the M4 to M5 vias of its own run) must
-fail on `tests/cases/ir_spread_over_share/`, where VDD with the sub-banks loaded reads 2.56% against 2.5% while
+The top's IR figure from `checks/ir_spread.tcl` (each sub-bank's current at the M4 to M5 vias of the sub-bank's run)
+must fail on `tests/cases/ir_spread_over_share/`, where VDD with the sub-banks loaded reads 2.56% against 2.5% while
 sign-off's figures and their sum pass:
 
     SUBBANK_REPORT=tests/cases/ir_spread_over_share/subbank.json BANK_REPORT=tests/cases/ir_spread_over_share/bank.json IR_SPREAD_RESULTS=tests/cases/ir_spread_over_share tclsh checks/ir_split.tcl; test $? -eq 1
@@ -114,7 +118,7 @@ and FF (setup, hold and clock-to-output per port group, within 2 ps or 1%). It m
 `tests/scan_shift/run.sh` shifts a random pattern through all 28 chains of the bank at once. The netlists are written
 from the two levels' databases, and the sub-bank's netlist gives the `subbank` module for all six instances, so
 chains 0 to 23 pass through the top's wiring into a sub-bank's own chain and back. Icarus runs them on the kit's cell
-models, read in place, and on the SRAM models in `model/macros/`. The kit's models are RVT only, so every cell is
+models, read in place, and on the SRAM models in `model/macros/`. The kit's models are RVT only, so each cell is
 renamed to its RVT twin, which has the same function. The scan flops are wrapped in `tests/scan_shift/cells.v` with
 10 ps on QN, because the clock trees have no delay in the simulation and a flop on a deeper branch would otherwise
 take its neighbour's new state.
@@ -125,16 +129,17 @@ cycles. The script then checks each chain against the stitch reports (`reports/s
 `reports/scan_chains.tsv` beside each database):
 
 - `scan_out` repeats `scan_in` after exactly as many cycles as the chain has listed flops
-- the pattern returns inverted when the report gives an odd number of inversions, since every flop drives its
-  successor from QN; a chain that passes through a sub-bank takes the count of the sub-bank's own report, and a
-  chain without a count stops the script (exit status 2)
-- in each of the last 16 cycles, every listed flop holds the bit that its position predicts
+- the pattern returns inverted when the report gives an odd number of inversions, since each flop drives its
+  successor from QN
+- in each of the last 16 cycles, each listed flop holds the bit that its position predicts
 - each netlist has as many scan flops as its report lists
 
-The flop check catches two neighbours swapped within a chain, which leaves the length unchanged. It sees a swap only
-where the two bits differ, hence the 16 samples. The script prints each chain's expected and measured length, its
-polarity and result, and ends with `SCAN SHIFT PASS` or `SCAN SHIFT FAIL`. It exits with 1 when a chain fails and with
-2 when an input is missing or a tool fails. A run takes about 10 minutes, most of it in the simulation itself.
+A chain that passes through a sub-bank takes its inversion count from the sub-bank's report, and a chain without a
+count stops the script (exit status 2). The flop check catches two neighbours swapped within a chain, which leaves the
+length unchanged. It sees a swap only where the two bits differ, hence the 16 samples. The script prints each chain's
+expected and measured length, its polarity and result, and ends with `SCAN SHIFT PASS` or `SCAN SHIFT FAIL`. It exits
+with 1 when a chain fails and with 2 when an input is missing or a tool fails. A run takes about 10 minutes, most of
+it in the simulation itself.
 
 | Variable | Meaning |
 |---|---|
