@@ -2,9 +2,9 @@ source flow/lib/setup.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 
 # targets
-# the Data bank specification (section Clock trees) bounds neither skew nor
-# insertion delay, so the figures are reported and only a missing tree fails.
-# A bound in ps written here is judged against every sink group.
+# skew and insertion delay are only reported, because the Data bank
+# specification (section Clock trees) bounds neither. A bound in ps set here
+# is judged against each sink group.
 set skew_limit ""
 set insertion_limit ""
 
@@ -128,7 +128,7 @@ proc sinks {clock} {
 }
 
 # arrival of the active edge, midway between early and late as the port
-# budgets count it; empty where the clock does not arrive
+# budgets count it, or empty where the clock does not arrive
 proc arrival {pin edge} {
   set early [get_property $pin arrival_min_$edge]
   set late [get_property $pin arrival_max_$edge]

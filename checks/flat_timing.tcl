@@ -154,7 +154,7 @@ if {"ideal_clocks" in $test_mode} {
   line "clocks      propagated"
 }
 
-# slack and end points of the worst path, among those that the options select
+# slack and end points of the worst selected path
 proc worst_path {side args} {
   set ends [find_timing_paths {*}$args -path_delay $side -sort_by_slack -group_path_count 1]
   if {![llength $ends]} {

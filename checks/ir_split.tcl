@@ -134,10 +134,10 @@ if {[dict size $drops] == 2} {
 }
 
 # the top's own analysis
-# Sign-off's ir check joins each sub-bank's pins at one node, so the top's
-# figure is also taken from an analysis that draws each sub-bank's current at
-# the M4 to M5 vias of the sub-bank's own run. It is judged against the same
-# share, with the own cells alone and with the sub-banks loaded.
+# the top's figure is also taken from an analysis that draws each sub-bank's
+# current at the M4 to M5 vias of the sub-bank's run, because sign-off's ir
+# check joins each sub-bank's pins at one node. It is judged against the same
+# share, with the top's cells alone and with the sub-banks loaded.
 if {[info exists ::env(IR_SPREAD_RESULTS)]} {
   set spread_dir $::env(IR_SPREAD_RESULTS)
 } else {

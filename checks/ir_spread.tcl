@@ -8,8 +8,8 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # sheet resistance
-# The kit states none for M8 and M9, so they take M7's, as in sign-off's ir
-# check. The database holds the flow's lower estimate for them.
+# M8 and M9 take M7's, as in sign-off's ir check, because the kit states none
+# for them and the database holds the flow's lower estimate.
 foreach layer {M8 M9} {
   [$tech findLayer $layer] setResistance [[$tech findLayer M7] getResistance]
 }
@@ -127,11 +127,11 @@ foreach rail {VDD VSS} {
   dict set results $rail cells [analyze $rail ${rail}_cells]
 }
 
-# sub-bank current at its own M4 to M5 vias
-# Each via draws what the sub-bank's own IR run gives it, at the same supply,
-# so the straps carry the current to the loads as the sub-bank draws it.
-# The loads' masters come from a LEF file, since the timing network only
-# registers a master that read_lef brings in, and psm asks it for each load.
+# sub-bank current at its M4 to M5 vias
+# each via draws what the sub-bank's IR run gives it, at the same supply, and
+# the straps carry the current to the loads as the sub-bank draws it. The
+# loads' masters come from a LEF file, because the timing network registers
+# only a master that read_lef brings in, and psm asks it for each load.
 set load_lef $out_dir/ir_loads.lef
 set channel [open $load_lef w]
 puts $channel "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"

@@ -9,8 +9,7 @@ corners=${CORNERS:-"ss ff"}
 out=${MODEL_COMPARE_DIR:-$build/checks/model_compare}
 mkdir -p "$out"
 
-# sessions
-# one thread each, as many at once as there are threads
+# sessions, one thread each and as many at once as there are threads
 running=0
 for level in $levels; do
   for corner in $corners; do

@@ -16,8 +16,7 @@ proc give_up {message} {
 }
 
 # figures of both sessions, judged
-# A figure that one session has and the other lacks fails, and so does a
-# missing result file.
+# a figure that one session lacks fails, as does a missing result file
 if {$role eq "compare"} {
   set flat_file [setting FLAT ""]
   set model_file [setting MODEL ""]
@@ -149,8 +148,8 @@ if {$role eq "model"} {
   }
 }
 
-# The level's own constraints as the model was written: without port
-# drivers and without derates, which write_timing_model sets aside.
+# the level's constraints without port drivers and derates, which
+# write_timing_model sets aside
 set ::env(PORT_DRIVERS) 0
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc

@@ -85,8 +85,8 @@ if {$floorplan eq ""} {
     [format "%.0f%% +- %.0f" $utilization_target $utilization_tolerance] \
     [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}]
 
-  # for comparison, cells over the core that macros and halos leave free;
-  # halos of neighbouring macros overlap, so their union is taken
+  # for comparison, cells over the core that macros and halos leave free,
+  # with the union of the halos because neighbouring ones overlap
   set xs {}
   set ys {}
   foreach box $boxes {

@@ -290,7 +290,7 @@ proc check_subbank {block} {
   result "macro tracks" [expr {$count == 14 && ![llength $off_track]}] \
     "[llength $off_track] macros off the M4 track grid"
 
-  # pins: all on the port edge
+  # pins on the port edge
   set sides [dict create]
   foreach bterm [signal_bterms $block] {
     dict incr sides [pin_side $bterm $die]
@@ -360,8 +360,8 @@ proc check_bank {block} {
   set spine_y0 [[dict get $boxes 1] yMax]
   set spine_y1 [[dict get $boxes 4] yMin]
 
-  # pins: south for requests, returns, AXI, clocks, resets and scan; mesh on
-  # the west and east edges within the spine; none on the north
+  # pins by edge: requests, returns, AXI, clocks, resets and scan on the
+  # south, mesh within the spine on the west and east, none on the north
   set misplaced {}
   set north 0
   set outside_spine 0

@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 
-// the kit's flop with 10 ps added on QN. The clock trees have no delay in
-// this simulation, so a flop on a deeper branch would otherwise take its
-// neighbour's new state.
+// the kit's flop with 10 ps added on QN, because the clock trees have no
+// delay in this simulation and a flop on a deeper branch would otherwise
+// take its neighbour's new state
 
 module SDFHx1_ASAP7_75t_L (output QN, input D, input SE, input SI, input CLK);
   wire kit_qn;

@@ -102,8 +102,8 @@ module scan_shift_tb;
     return -1;
   endfunction
 
-  // a swap of two neighbours shows only where their bits differ, so the
-  // listing is compared after each of the last few cycles.
+  // the listing is compared after each of the last few cycles, because a
+  // swap of two neighbours shows only where their bits differ
   task automatic check_listing(input int cycle);
     int step;
     logic expected_bit;
