@@ -383,9 +383,9 @@ missed by 49.9 ps, and their hold checks held at all corners (+21.1 ps at FF).
 Sign-off reports its input paths together with its internal paths, whose worst
 is the read path's -293.9 ps, and the inputs' slack was therefore not read.
 
-The nearest placements are sb1 and sb4, whose pins lie 26 to 90 um from the
+The nearest placements are sb1 and sb4, whose pins lie 28 to 90 um from the
 spine's centre, and the farthest are the corner sub-banks sb0, sb2, sb3 and
-sb5, at 175 to 300 um. The figures below come from ``checks/flat_timing.sh``
+sb5, at 178 to 303 um. The figures below come from ``checks/flat_timing.sh``
 on run ``pdb6`` with the release run's sub-bank in all six places. The
 check reports only the worst path through each sub-bank's pins, so each
 figure names its port group and the other group's slack is not reported.

@@ -639,7 +639,7 @@ them with the valid bits.
 Floorplan
 =========
 
-The outline is a rectangle 1.5 times as wide as tall, about 631 x 421 um, with
+The outline is a rectangle 1.5 times as wide as tall, 637.48 x 424.98 um, with
 its height shared with the slice's other banks. Six sub-banks stand in two
 rows of three around a horizontal spine. The port edges of the sub-banks face
 the spine, and the north row is therefore mirrored about the horizontal axis
@@ -659,7 +659,7 @@ specification's limit.
      +-----------+    +-----------+    +-----------+
         south pin band, 10 um, pins over about 220 um in front of sb1
 
-The spine, about 51 um tall, crosses the bank from west to east between the
+The spine, 55.3 um tall, crosses the bank from west to east between the
 rows. Its centre, between sb1 and sb4, holds the request buffers, the issue
 stage, the encoder, the return merge and the AXI block. The mesh link runs
 along the spine on M6, with its station flops and repeaters in the spine's
@@ -688,7 +688,7 @@ the same height across it, which keeps the way AND-OR short.
 
 .. code-block:: text
 
-   port edge (north), 35 um band: pins, request, write and beat registers
+   port edge (north), 34.4 um band: pins, request, write and beat registers
    +----------+        +----------+
    | A2  MY   |        | B2  R0   |     open to the band
    |          |        |          |      +-----+        +-----+
@@ -788,36 +788,56 @@ recomputed from the first synthesis.
      - 2 stacks x (33.25 + 33 + 33.25 um)
      - 199.0 um
    * - sub-bank core height
-     - 650 rows of 0.27 um, just above the 3 x 46.8 + 35 = 175.4 um of the
-       macros and the port band
-     - 175.5 um
+     - 648 rows of 0.27 um, which hold the left stack's three macro rows
+       (3 x 46.8 + 2 x 0.096 um of gap = 140.59 um) and a port band of
+       174.96 - 140.59 = 34.37 um
+     - 174.96 um
    * - sub-bank utilization
-     - 18,552 / (199.0 x 175.5) um²
-     - 53.1%
+     - 18,552 / (199.0 x 174.96) um²
+     - 53.3%
    * - sub-bank outline
      - core plus 1.08 um at the west and east and 2.16 um at the south and
        north edges
-     - 201.16 x 179.82 um
-   * - bank height
-     - 10 south band + 2 rows x 179.82 + 51.36 spine
-     - 421.0 um
+     - 201.16 x 179.28 um
+   * - column step
+     - 201.16 + 12 um, rounded down to the 0.048 um track pitch
+     - 213.12 um
+   * - channel between sub-banks
+     - 213.12 - 201.16 um
+     - 11.96 um
    * - bank width
-     - 1.5 x 421.0, of which 3 x 201.16 sub-banks, 2 x 12 channels and
-       2 x 2.0 at the west and east edges
-     - 631.5 um
+     - 2 x 5.04 edge strips (5 um rounded up to the track pitch)
+       + 2 x 213.12 + 201.16 um
+     - 637.48 um
+   * - bank height
+     - 637.48 / 1.5 = 424.99 um, rounded to 1,574 rows of 0.27 um
+     - 424.98 um
+   * - spine height
+     - north row at 424.98 - 1.08 - 179.28 = 244.62 um rounded down to the
+       track pitch (244.608 um), less the south row's top at 10.032 + 179.28
+       = 189.312 um (south band of 10 um rounded up to the track pitch)
+     - 55.296 um
    * - bank area
-     - 631.5 x 421.0
-     - 0.266 mm²
+     - 637.48 x 424.98 um²
+     - 0.271 mm²
    * - top area outside the sub-banks
-     - 265,862 - 6 x 36,173 um²
-     - 48,826 um²
+     - 270,916 - 6 x 36,064 um²
+     - 54,532 um²
 
-At 53.1% the sub-bank core is 45.6% macros and 7.6% cells, and it holds
-cells of up to 2,598 um² (about 23,600 cells) at exactly 53%. Each further
+The bank is derived from the sub-bank's outline. Its width comes from three
+columns of sub-banks, its height from the aspect ratio, and the spine takes
+the height that the two rows and the south band leave. Positions are
+rounded to the 0.048 um M5 track pitch, so that the pins of every sub-bank
+copy stay on track, and the height to whole rows.
+
+At 53.3% the sub-bank core is 45.7% macros and 7.6% cells, and it holds
+cells of up to 2,541 um² (about 23,100 cells) at exactly 53%. Each further
 1,000 cells per sub-bank add about 208 um² of core, or 1.0 um of sub-bank
-height and 2.1 um of bank height. The top's 14,000 cells, about 1,800 um²
-with the mesh flops, fill little of its area, and the top is therefore
-limited by wiring rather than by area.
+height. Because the bank's height is fixed by its width, the spine then
+loses 2.1 um, and the floorplan stops with an error if the spine falls below
+45 um. The top's 14,000 cells, about 1,800 um² with the mesh flops, fill
+little of its area, and the top is therefore limited by wiring rather than
+by area.
 
 Wire budgets
 ------------
@@ -835,21 +855,21 @@ M5 are vertical and the sub-bank stops at M5. M2 offers six free tracks per
      - Tracks
      - Use before local wiring
      - After the 0.25 layer adjustment
-   * - sub-bank port band, 35 um, M2 and M4
+   * - sub-bank port band, 34.4 um, M2 and M4
      - write bus 266, subarray 3 to chunk 2 shift 256, beat merge 258,
        total 780
-     - 778 + 729 = 1,507
-     - 52%
-     - 69%
-   * - spine between the west and centre columns, 51.4 um, M2, M4 and M6
+     - 764 + 716 = 1,480
+     - 53%
+     - 70%
+   * - spine between the west and centre columns, 55.3 um, M2, M4 and M6
      - mesh 576, request buses and valids 307, pointers, resets and scan 31,
        returns of sb0 and sb3 554, total 1,468
-     - 1,141 + 1,070 + 803 = 3,014
-     - 49%
-     - 65%
+     - 1,229 + 1,152 + 864 = 3,245
+     - 45%
+     - 60%
    * - across sb1 and its channels on M7, 225 um
      - south pins 998
-     - 3,518
+     - 3,517
      - 28%
      - 38%
 
@@ -1018,8 +1038,8 @@ parasitics.
 
 The sub-bank's 597 pins span about 125 um of its port edge at a pitch of
 0.192 um on M5, around the clock pin at the centre. From the spine centre, a
-pin of sb1 or sb4 is 26 to 90 um away, and one of a corner sub-bank 175 to
-300 um.
+pin of sb1 or sb4 is 28 to 90 um away, and one of a corner sub-bank 178 to
+303 um.
 
 The 862 ps left of the period after setup uncertainty is shared as the table
 shows. The sub-bank's registers are placed next to its port edge, which keeps
