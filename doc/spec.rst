@@ -874,9 +874,10 @@ M5 are vertical and the sub-bank stops at M5. M2 offers six free tracks per
      - 38%
 
 The spine's horizontal load can also spread onto M6 above the sub-bank rows,
-which the sub-banks leave free. The 576 mesh pins of one edge need 31% of the
-M4 and M6 tracks within the spine's height, against 72% on M6 alone, which
-is why they use both layers.
+which the sub-banks leave free. The 576 mesh pins of one edge are all placed
+on M6 and take 576 of the 864 M6 tracks within the spine's height (55.296 um
+at a 0.064 um pitch), which is 67%. With the four gaps of ten tracks for the
+power grid's via stacks, their band spans 616 tracks, or 71%.
 
 Power grid and IR drop
 ======================
