@@ -77,7 +77,13 @@ README names.
        minimum delays 0 ps.
      - flat hold timing at FF across all six placements, by the flat-timing
        script
-     - not run (no clock tree yet)
+     - fails on run ``pdb6`` (checks/flat_timing.sh). Hold at FF reads
+       -21.9 ps in ``func`` (-16.6 ps across the pins, from
+       ``u_subbank4``'s ``beat_data`` into the return registers) and
+       -24.4 ps in ``shift``.
+       Every worst hold path is ``mesh_west_in[3]`` into its station flop.
+       The check gives only the worst path through each sub-bank's pins,
+       so the E1 to E2 hold slack of sb1 and sb4 is not reported
    * - R5
      - The link has a valid bit and no ready. With the station's valid bits
        on the core reset, every flit arriving during a bank's own reset was
@@ -88,7 +94,10 @@ README names.
      - bench run test=reset_core with flits in both directions, each seen at
        the far edge one cycle later, and the four-state simulation with the
        input valid bits at 0 during reset
-     - bench run passed, four-state run not written
+     - bench run passed. The four-state simulation (``make four-state``)
+       passes on ``1ce34b8`` and in run ``pdb6``'s checks, with no control
+       output unknown over 550 cycles, and fails as it should without the
+       AXI read valid's reset
    * - R6
      - A core reset after beats 0 and 1 of a fill. In the first cycle after
        it the bank took beat 2 as the first transfer of a new fill, and
@@ -132,7 +141,11 @@ README names.
        and each assumed 16 um bump is modelled as source points over its
        pad.
      - signoff's ir check at both levels
-     - not run (no routed layout yet)
+     - fails. The sub-bank reads 1.04% on VDD and VSS (release run) and
+       the top 10.37% on VDD and 12.12% on VSS with each sub-bank loaded
+       at one node (run ``pdb6``). Both stand open in signoff/pending, and
+       ``ir-split`` fails on ``pdb6`` with 11.41% on VDD and 13.15% on VSS
+       against 3%
    * - R10
      - The core registers' insertion is about 400 ps (the early feed to the
        sub-banks plus their own tree) and the ``axi_clk`` tree's about
@@ -144,7 +157,12 @@ README names.
        between the two trees at SS and FF.
      - flat hold timing on the AXI and register file paths at SS and FF,
        and the skew script
-     - not run (no clock tree yet)
+     - ``clock-check`` passes on run ``pdb6``, with the ``axi_clk``
+       registers 2.5 ps early of the core registers' mean at SS and 1.5 ps
+       late at FF. Flat timing on ``pdb6`` fails in all four sessions,
+       every worst hold path being ``mesh_west_in[3]`` into its station
+       flop, and the hold slack of the AXI and register file paths alone
+       was not read
    * - R11
      - Six sub-banks with 4 chains each and a top with 4 chains per clock
        domain give 32 chains, not 28.
@@ -152,7 +170,10 @@ README names.
      - The top has 3 chains in the core domain and 1 in the AXI domain, and
        the scan ports are ``scan_in[27:0]`` and ``scan_out[27:0]``.
      - the scan shift simulation through every chain
-     - not run (scan shift simulation not written)
+     - passed. ``make scan-sim`` on the release run and
+       tests/scan_shift/run.sh on run ``pdb6`` pass all 28 chains in
+       1,171 shift cycles, and 6 chains fail as they should with two
+       sub-bank flops swapped
    * - R12
      - A read accepted on port 0, then a fill's index-0 transfer of the same
        line accepted on port 1 at a later edge. With requests ordered by
