@@ -228,7 +228,8 @@ and FF. In ``pdb6`` the ``axi_clk`` registers arrived 2.5 ps earlier than the
 ``clk`` registers on average at SS (single registers from 130.5 ps earlier to
 64.2 ps later) and 1.5 ps later at FF (from 110.3 ps earlier to 58.8 ps
 later). The port registers of ``clk`` stood up to 53.1 ps from their mean at
-SS against a limit of 44.45 ps, a miss that stands open in sign-off. These
+SS, against the 44 ps of the Data bank specification (section Clock trees)
+and sign-off's own bar of 44.45 ps, a miss that stands open in sign-off. These
 figures belong to the routed top of ``pdb6``. The present floorplan has not
 reached the clock tree check, so its insertion and skew are not measured yet.
 

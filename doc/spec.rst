@@ -929,6 +929,12 @@ Clock trees
 Both clock pins enter on the south edge near sb1, and their wires cross sb1
 on M7 to roots at the spine centre.
 
+The top's port registers (request buffers, return registers, mesh station
+flops and AXI registers) are balanced as one group. At every corner each of
+them must see the clock within 44 ps of the group's mean arrival, which is
+the specification's limit for the clock trees. A return register may
+therefore stand up to 44 ps late of the mean.
+
 Sub-bank tree
 -------------
 
