@@ -16,8 +16,9 @@ Ports
 
 Budgets are the delays outside the bank, counted from the clock edge as it
 arrives on average at the bank's registers. Minimum delays are 0 ps. The
-AXI4-Lite ports and their budgets are on ``axi_clk``, and all other ports on
-``clk``.
+AXI4-Lite ports and the ports of scan chain 27 (``scan_in[27]``,
+``scan_out[27]``) and their budgets are on ``axi_clk``, and all other ports
+on ``clk``.
 
 Clocks and resets
 -----------------
