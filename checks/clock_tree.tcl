@@ -2,9 +2,10 @@ source flow/lib/setup.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 
 # targets
-# skew and insertion delay are only reported, because the Data bank
-# specification (section Clock trees) bounds neither. A bound in ps set here
-# is judged against each sink group.
+# skew and insertion delay are only reported here, because the one bound of
+# the Data bank specification (section Clock trees), the port registers'
+# 44 ps window, is sign-off's clocks check. A bound in ps set here is judged
+# against each sink group.
 set skew_limit ""
 set insertion_limit ""
 

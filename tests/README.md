@@ -47,7 +47,7 @@ be read.
 | Script | Runs in | Reads | Judges |
 |---|---|---|---|
 | `checks/flat_timing.sh` | four `sta` sessions, `func` and `shift` at SS and FF | both levels' `6_final.v` and `6_final.spef`, `constraints/bank_MODE.sdc` | setup WNS at SS, hold WNS at SS and FF, the worst path through each sub-bank's pins |
-| `checks/clock_tree.tcl` | `openroad`, one level and corner (`BLOCK`, `CORNER`) | `build/BLOCK/6_final.odb` and its SPEF | a tree to every register and macro clock pin, while skew and insertion are only reported because the specification bounds neither |
+| `checks/clock_tree.tcl` | `openroad`, one level and corner (`BLOCK`, `CORNER`) | `build/BLOCK/6_final.odb` and its SPEF | a tree to every register and macro clock pin, while skew and insertion are only reported, since the port registers' window is sign-off's clocks check |
 | `checks/targets.tcl` | `openroad` | `build/subbank/2_floorplan.odb`, both levels' `6_final.odb`, the latency run's log | utilization, channels, outline, pins by edge, SLVT share, first-beat latency |
 | `checks/ir_split.tcl` | `tclsh` | `build/signoff/subbank/report.json` and `build/signoff/bank/report.json` | the static drop of each rail against each level's share and against 3% for the sum |
 
