@@ -38,6 +38,10 @@ proc find_clock_regions {} {
 
 proc clock_region {pin} {
   lassign [$pin getAvgXY] found x y
+  return [clock_region_at $x $y]
+}
+
+proc clock_region_at {x y} {
   set side [expr {$x < $::die_centre ? "west" : "east"}]
   return ${side}_[expr {$y > [dict get $::stack_top $side] ? "band" : "channel"}]
 }
@@ -51,10 +55,25 @@ proc place_at_centroid {inst pins} {
     incr sum_y $y
   }
   set count [llength $pins]
-  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  place_region_root $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count
+}
+
+# a channel's root and gate stand at the channel's mouth
+# the macros block M1 to M4, so a wire from among the stacks into a channel
+# runs up to the band and back down it. With the root at the channel's
+# centroid, the net above it took 330 ps on the global route's parasitics
+# against about 40 ps on placement's. At the mouth, that net stays in the
+# band and the channel's own tree runs down the channel.
+proc place_region_root {inst x y count} {
+  set region [clock_region_at $x $y]
+  if {[string match *_channel $region]} {
+    set side [lindex [split $region _] 0]
+    set y [expr {[dict get $::stack_top $side] + [ord::microns_to_dbu 1.0]}]
+  }
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  puts [format "clock: %s drives %d registers from (%.1f, %.1f)" [$inst getName] $count \
-    [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+  puts [format "clock: %s drives %d registers of %s from (%.1f, %.1f)" [$inst getName] $count $region \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 # clock gates, one per region
@@ -141,6 +160,15 @@ proc clock_off_tree {} {
   split_clock_gates
   split_register_tree
   detailed_placement
+
+  # the tree builder moves a clock gate to the centre of its registers,
+  # which put the channels' gates back among the stacks
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+
   set ::macro_clock_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $::sram_masters} continue
@@ -175,6 +203,12 @@ proc clock_port_behind {inst} {
 # register leaves: tree buffers that drive flops' clock pins
 proc clock_on_tree {} {
   set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
   set tree {}
   foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
