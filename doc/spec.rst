@@ -445,7 +445,11 @@ register, which is kept in four copies, one per 64-bit slice of the beat data
 (``pick_source[4k + i]`` for slice ``k`` and corrector ``i`` in the netlist),
 with the flags on the copy of slice 0. The copies are needed because a single
 copy drove all bits of the select through a buffer tree across the band and
-missed setup by 166 ps in the routed sub-bank.
+missed setup by 166 ps in the routed sub-bank. Within a slice the select is a
+chain in corrector order, each link a kept net: corrector 0's selected chunk
+is ORed with corrector 1's, that result with corrector 2's and so on, so that
+the links follow the correctors up the left stack's channel and one slice of
+wires runs between neighbouring correctors.
 
 Corrector ``i`` serves chunks ``i``, ``i + CORRECTORS`` and so on, and has a
 code word register of its own. In the cycle that ends at E5 + ``p``, each

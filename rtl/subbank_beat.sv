@@ -37,24 +37,31 @@ module subbank_beat
 
   // beat select chain over the corrected chunks, each slice of the data on
   // its own copy of the source
+  // The chain follows the correctors' chunks up the left stack's channel
+  // and ends at the right stack's chunk, and each link is a kept net, so that
+  // one slice of wires runs between neighbouring correctors. Left to
+  // synthesis, the or tree took every chunk to one gate and the channel
+  // carried each chunk's wires to it.
   for (genvar copy = 0; copy < SOURCE_COPIES; copy++) begin : slice
     logic [CORRECTORS-1:0] source;
     logic [SLICE_W-1:0]    chunk_slice [CORRECTORS];
-    logic [SLICE_W-1:0]    slice_data;
 
     assign source = pick_source[copy];
     for (genvar index = 0; index < CORRECTORS; index++) begin : corrector
       assign chunk_slice[index] = chunk_data[index][copy * SLICE_W +: SLICE_W];
     end
 
-    always_comb begin
-      slice_data = '0;
-      for (int index = 0; index < CORRECTORS; index++) begin
-        slice_data = slice_data | (chunk_slice[index] & {SLICE_W{source[index]}});
+    for (genvar index = 0; index < CORRECTORS; index++) begin : link
+      (* keep *)
+      logic [SLICE_W-1:0] data;
+      if (index == 0) begin : first
+        assign data = chunk_slice[index] & {SLICE_W{source[index]}};
+      end else begin : next
+        assign data = link[index-1].data | (chunk_slice[index] & {SLICE_W{source[index]}});
       end
     end
 
-    assign merged_data[copy] = slice_data;
+    assign merged_data[copy] = link[CORRECTORS-1].data;
   end
 
   // the flags on the copy of slice 0

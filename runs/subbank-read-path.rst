@@ -234,6 +234,91 @@ fewer signal nets in the channels (the E5 registers and flips of each
 side's correctors kept on that side, so that about 250 crossings go).
 Only then is the read path's own timing measured.
 
+Runs s10 and s13: the channels' clock entry and the beat select chain
+---------------------------------------------------------------------
+
+Read on s8's first global route at SS, a code register of the line
+register took its clock 330.6 ps after the tree's first branch, in one
+stage::
+
+  clkbuf_1_0__f_clk/Y           83.3 fF   33.8   95.9
+  clock_root_west_channel/Y      2.7 fF  330.6  426.5
+  u_line_gate.u_icg/GCLK         2.1 fF  275.2 1248.4 (capture edge)
+
+The net between them joined the channels' region roots and clock gates,
+which stood at their registers' centroids in mid-channel, to a branch
+buffer that the tree builder had placed at (103.4, 98.1) among the stacks.
+The macros block M1 to M4, so its wire ran up to the band, across it and
+down each channel, and its guides came to 389 um for a 123 um box. The
+region roots and gate copies now stand at the channel's mouth, 1 um above
+the stack, and the trees of the regions run down the channels
+(``flow/subbank/clock.tcl``). The tree builder then moved each clock gate
+back to the centre of its registers, which run s10 showed (its code
+registers still 386 ps late), so the gates are held FIRM while it runs.
+
+The global route of s10 also showed where the data went. The worst
+path's last net, from corrector 3 in the right stack's channel to the OR
+gate of ``beat_data[43]``'s select, which the placer had put among the
+left stack's correctors at (63.8, 83.8), ran down the west channel, along
+the die's bottom edge, up its left edge and back along the band: 102.1 fF
+and 1,237 ps. The select's or tree had each slice's four chunks meet at one
+gate, so the west channel carried the wires of three chunks past each
+pair. The select is now a chain of kept nets (``rtl/subbank_beat.sv``):
+chunk 0's slice joins chunk 1's at the next pair up, then chunk 2's, and
+chunk 3's joins in the band, so one slice of wires runs between
+neighbouring correctors. Equivalence of the module against the or tree was
+proven with Yosys (``equiv_simple -seq 2``, 1,579 of 1,579 cells), and the
+bench passes on it.
+
+Each run repeated s8's placement and first global route, at 8 threads,
+and was read with the same script (``estimate_parasitics
+-global_routing``, SS, before any repair):
+
+.. list-table:: First global route of the sub-bank
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Register clock at SS (ps)
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Route time
+   * - s8
+     - ``5c1dafa`` layout and ``972230c`` tree
+     - 219.7 to 518.8
+     - -870.7
+     - not read
+     - -251.0
+     - 16 min
+   * - s10
+     - roots and gates at the mouths
+     - 253.5 to 396.6
+     - -1024.3
+     - -33.4
+     - -102.4
+     - 31 min
+   * - s10b
+     - s10 with the gates held
+     - 247.1 to 309.6
+     - -689.5
+     - -18.8
+     - -29.8
+     - 16 min
+   * - s13
+     - s10b with the select chain
+     - 257.7 to 309.8
+     - -218.1
+     - -1.6
+     - -7.6
+     - 4 min
+
+In s13 the stage into the line register meets timing (+16.4 ps) and so
+does the one into E5 (+177.1 ps). The worst path runs into
+``beat_data[97]`` through an AO21x1 link that drives 52.7 fF unbuffered
+(510 ps of slew), one of the slew misses that the stage's repair buffers.
+``scan_out[0]`` reads -92.5 ps against its output budget.
+
 Checks on the RTL
 -----------------
 
