@@ -441,6 +441,56 @@ macros.
      - 0 (first route)
      - not run
      - not read
+   * - s8's placement with the channels' clock roots and gates at their mouths (s10, side build)
+     - b3786e0 (gates moved by the tree builder)
+     - subbank
+     - global route, first route only
+     - -1024.3
+     - -33,414
+     - -102.4
+     - 0
+     - not run
+     - not read
+   * - s10 with the clock gates held in place (s10b, side build)
+     - b3786e0
+     - subbank
+     - global route, first route only
+     - -689.5
+     - -18,769
+     - -29.8
+     - 0
+     - not run
+     - not read
+   * - s10b with the beat select chain (s13)
+     - efbd130
+     - subbank
+     - global route, first route
+     - -218.1
+     - -1,582
+     - -7.6
+     - 0
+     - not run
+     - not read
+   * - s13 after the repair at global route and the second global route
+     - efbd130
+     - subbank
+     - global route
+     - -196.2
+     - -386
+     - -10.6
+     - 0
+     - not run
+     - not read
+   * - top with the grid of c173735 and the mesh station of e069f5b, on the release run's sub-bank views (t6)
+     - 4c5b83d
+     - bank
+     - global route
+     - -6.9
+     - -12
+     - +6.1
+     - 0
+     - not run
+     - not read
 
 Records
 -------

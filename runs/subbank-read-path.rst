@@ -319,6 +319,21 @@ does the one into E5 (+177.1 ps). The worst path runs into
 (510 ps of slew), one of the slew misses that the stage's repair buffers.
 ``scan_out[0]`` reads -92.5 ps against its output budget.
 
+Run s13 then went through the committed global route stage at 8 threads in
+21 min (s8's had not finished after 140 min). The repair inserted 587
+buffers on 364 slew misses, its setup passes left only ``scan_out[0]``
+(-33.7 ps), and hold repair inserted 321 buffers. The second global route,
+from scratch, read::
+
+  global route overflow: 0 in 0 gcells
+  wns max -196.19
+  tns max -385.91
+  worst slack min -10.59
+
+Its worst path runs from corrector 1's syndrome into ``beat_data[91]``, and
+351 ps of it lie on one net between two of the repair's wire buffers, which
+the second route laid on a detour.
+
 Checks on the RTL
 -----------------
 

@@ -1,5 +1,5 @@
 Top floorplan: mesh station, south crossing and the spine's power stacks
-=======================================================================
+========================================================================
 
 Run pdb6 left the top with three layout causes behind its misses. The mesh
 link's station flops were placed by the placer between 200 and 400 um from
@@ -371,3 +371,49 @@ over the sub-bank rows), and neither reached a detailed route, so how the
 detailed router treats the ``mesh_chain`` rule is not known. The figures
 of the SDFHx4 against the SDFHx1 come from a scratch comparison at SS, not
 from the committed table script.
+
+Run t6: the committed floorplan and grid
+----------------------------------------
+
+Run t6 built the top of commit ``4c5b83d`` (the mesh station of
+``e069f5b`` and the narrow M8 straps of ``c173735``) from the release run's
+top synthesis and sub-bank views, through the global route stage at 6
+threads: floorplan 0, grid 3, placement 3 and clock tree 7 min, and 87 min
+for the global route stage (first route 45 min, second 36 min). The first
+route read -66.8 ps setup and -3.6 ps hold before repair. After the repair
+and the second route::
+
+  global route overflow: 0 in 0 gcells
+  wns max -6.87
+  tns max -12.09
+  worst slack min 6.09
+
+The worst path is ``rst_n`` into the reset synchronizer's first stage,
+under its maximum delay. Read by group on the same database (estimates,
+``estimate_parasitics -global_routing``, SS for setup and FF for hold):
+
+.. list-table:: Run t6 at global route
+   :header-rows: 1
+
+   * - Group
+     - Setup (ps)
+     - Hold (ps)
+   * - mesh inputs into the station flops
+     - -1.95 (``mesh_west_out[52]``'s flop)
+     - +34.6
+   * - mesh outputs
+     - +1.2 (``mesh_west_out[180]``)
+     - +129.5
+   * - request and fill inputs
+     - +50.6
+     - +14.2
+   * - return outputs and ``ready``
+     - +134.5 (``ret0_corrected``)
+     - +88.3
+
+The 75 slew misses at SS (worst 434 ps) lie on placement and repair
+buffers (``place*``, ``wire*``), none on the mesh chain or the south
+crossing. No detailed route of t6 has run, so the ``mesh_chain`` rule's
+effect on the detailed router is still unknown, and the figures rest on
+the release run's sub-bank views, whose clock latency (253.2 ps at SS) is
+below that of the sub-bank of run s13.
