@@ -252,7 +252,7 @@ cycles, and 6 chains fail as they should with two sub-bank flops swapped
 ``pdb6``'s top. ``checks/model_compare.sh`` finds every one of the 46 port
 groups within 1.50 ps of flat timing at SS and FF, and the model with one
 arc edited fails as it should. The integration notes and the first-beat
-latency table, generated from the bench's latency run at ``0825db2``, are
+latency table, generated from the bench's latency run at ``efbd130``, are
 in ``doc/``.
 
 Changes since the routed runs
