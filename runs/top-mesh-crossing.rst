@@ -417,3 +417,21 @@ crossing. No detailed route of t6 has run, so the ``mesh_chain`` rule's
 effect on the detailed router is still unknown, and the figures rest on
 the release run's sub-bank views, whose clock latency (253.2 ps at SS) is
 below that of the sub-bank of run s13.
+
+Sign-off's DRC deck also ran on t6's grid stage, to see the via stacks of
+``c173735`` before any signal route. The grid-stage database was written
+as DEF and streamed with the release run's sub-bank layout by the
+Makefile's commands, and ``signoff run signoff/bank.toml --only drc`` read
+it from a scratch build folder (68 min at 6 jobs, the deck's own sample of
+551 of 2,752 windows)::
+
+  deck pass ran 258 rules
+  gds/wires pass 0 wires, vias or pins of the database are missing from the GDS
+  gds/cells fail 9906 cells differ between the GDS and the database
+  note: 177927 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The M6.W.2 and V7.M7.EN.1 markers of ``pdb6`` (923 and 100 in the same
+windows) are gone. The cells item fails because the grid stage's cells are
+not yet placed, so this is no DRC result for the top as a whole, and the
+mesh chain's routing rule and the top's signal wires on M6 and M7 are not
+in it.
