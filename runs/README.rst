@@ -491,6 +491,26 @@ macros.
      - 0
      - not run
      - not read
+   * - s13 detailed route
+     - efbd130
+     - subbank
+     - detailed route, not finished (153 markers after iteration 15 of 30)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 153 (in progress)
+     - not read
+   * - t6 detailed route
+     - 4c5b83d
+     - bank
+     - detailed route, stopped in its first pass after 50 min for lack of session time
+     - not read
+     - not read
+     - not read
+     - 0
+     - not reached
+     - not read
 
 Records
 -------

@@ -5,9 +5,12 @@ The design is not signed off. Its last routed runs are the release run for
 the sub-bank and run ``pdb6`` for the top, and every routed figure on this
 page comes from one of them. Since then the sub-bank's read path and clock
 tree and the top's floorplan and power grid have changed, and neither level
-has been routed with those changes. The read path of commit ``1772fa9``
-does not route on the committed sub-bank floorplan, so ``make signoff``
-currently stops at the sub-bank's global route.
+has been routed with those changes. Since the clock entry of ``b3786e0``
+and the beat select chain of ``efbd130`` the sub-bank's global route stage
+finishes (run ``s13``, 21 min, -196.2 ps after repair), so ``make signoff``
+no longer stops there. The first detailed route of ``s13`` had not finished
+when this page was written, and the top's present floorplan has reached
+global route only (run ``t6``).
 
 RTL freeze was declared at the RTL of commit ``f6b39fd``, with the bank
 outline of 637.48 x 424.98 um (270,917 um2, 1.500 to 1) that the sub-bank's
@@ -276,7 +279,7 @@ run passes, and ``tests/run_correctors.sh`` passes all 24 runs at 2 and 3
 correctors. CI now runs coverage as well. Gate-level simulation, equivalence
 and the layout checks have not run on this RTL.
 
-With this RTL the sub-bank's global route fails on the committed floorplan.
+With this RTL alone the sub-bank's global route failed on the committed floorplan.
 Run ``s1`` stopped with 8,573 overflow left after 100 extra iterations,
 most of it in the left channel. The side builds s3 to s7 (record "Sub-bank
 read path: register copies and the corrector split") tried a macro gap,
@@ -286,6 +289,15 @@ overflow (-1,403.2 ps before repair), and ``s6`` and ``s7`` did not
 converge. The new read path takes 1,004 nets across the band over the left
 stack's way B column, against 757 for the release RTL, because the placer
 puts one side's E5 registers and flip gates over the other side.
+
+Since ``b3786e0`` the channels' clock trees are entered at the channels'
+mouths, and since ``efbd130`` the beat select is a chain of kept nets in
+corrector order (record "Sub-bank read path: register copies and the
+corrector split", runs s10 to s13). On s8's placement the first global route
+then reaches zero overflow in 3 min 24 s and reads -218.1 ps setup and -7.6
+ps hold before repair (s8: -870.7 ps and -251.0 ps), with every register's
+clock within 257.7 to 309.8 ps at SS. The global route stage finishes in 21
+min with -196.2 ps setup and -10.6 ps hold after its repair (run s13).
 
 Sub-bank clock tree
 ~~~~~~~~~~~~~~~~~~~

@@ -334,6 +334,14 @@ Its worst path runs from corrector 1's syndrome into ``beat_data[91]``, and
 351 ps of it lie on one net between two of the repair's wire buffers, which
 the second route laid on a detour.
 
+The detailed route (``flow/lib/route.tcl``, 8 threads) left 14,895
+markers after its first pass (13 min 39 s) and then 5,241, 5,096, 1,038,
+664, 499, 328, 288, 287, 264 and 155, and 153 from the tenth iteration on,
+at 5 to 7 min an iteration. The release run's sub-bank (sb5) had come down
+from 9,225 to 57 by its fourth pass and to 10 by its seventh. This route had
+not finished when this record was written, so no routed timing of the
+present read path exists yet.
+
 Checks on the RTL
 -----------------
 
