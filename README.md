@@ -14,25 +14,27 @@ edge to the east edge, and the south edge's wires cross `u_subbank1`.
 
 ## Targets and results
 
-The design is **not signed off**. This README describes the checkout at commit `3b75aff`. Its routed figures come from
+The design is **not signed off**. This README describes the checkout at commit `80d333b`. Its routed figures come from
 the last routed runs, which are the release run's sub-bank (stages at `3e83700` and `8ca0be4`, sign-off at `417be04`)
 and run `pdb6`'s top (the release run's top through the ECO stage of `da2a3ae`). Figures marked as estimates come from
-an earlier stage of the flow. Every timing figure that includes an SRAM pin rests on the typical-only SRAM view.
+an earlier stage of the flow: for the sub-bank's present read path and clock tree, run `s13` at global route (`efbd130`),
+and for the top's present floorplan and grid, run `t6` at global route (`4c5b83d`, on the release run's sub-bank views).
+Every timing figure that includes an SRAM pin rests on the typical-only SRAM view.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, sub-bank | 889 ps at SS (0.63 V, 100 C), 27 ps setup uncertainty, 5% OCV | -293.9 ps at SS (879 of 8,236 endpoints), -148.9 ps at TT, -65.2 ps at FF. New read path at its first global route: -870.7 ps before repair (estimate) | release run, `417be04`. `s8`, `5c1dafa` |
-| Core clock, top | as above | -159.3 ps at SS (`mesh_east_in[92]` into its station flop), -61.5 ps at TT, -11.4 ps at FF. New floorplan at global route: -12.3 ps, TNS -0.10 ns, hold -1.25 ps (estimates) | `pdb6`, `da2a3ae`. `t5`, `e069f5b` |
-| Hold | no violation at SS and FF, 8 ps uncertainty | sub-bank +30.2 ps at SS, +3.5 ps at FF. Top -23.7 ps at SS, -25.1 ps at FF (89 endpoints, mesh inputs into station flops) | release run. `pdb6` |
+| Core clock, sub-bank | 889 ps at SS (0.63 V, 100 C), 27 ps setup uncertainty, 5% OCV | -293.9 ps at SS (879 of 8,236 endpoints), -148.9 ps at TT, -65.2 ps at FF. Present read path at global route after repair: -196.2 ps, TNS -0.39 ns (estimate) | release run, `417be04`. `s13`, `efbd130` |
+| Core clock, top | as above | -159.3 ps at SS (`mesh_east_in[92]` into its station flop), -61.5 ps at TT, -11.4 ps at FF. Present floorplan at global route: -6.9 ps (`rst_n` into the reset synchronizer), TNS -0.01 ns (estimates) | `pdb6`, `da2a3ae`. `t6`, `4c5b83d` |
+| Hold | no violation at SS and FF, 8 ps uncertainty | sub-bank +30.2 ps at SS, +3.5 ps at FF. Top -23.7 ps at SS, -25.1 ps at FF (89 endpoints, mesh inputs into station flops). At global route: sub-bank -10.6 ps, top +6.1 ps and mesh inputs +34.6 ps (estimates) | release run. `pdb6`. `s13`, `t6` |
 | AXI4-Lite clock | 562.5 MHz, divided from the core clock and synchronous to it | `axi_clk` registers 2.5 ps early of the core registers' mean at SS, `axi_clk` port register skew 38.2 ps against 88.9 ps | `pdb6`, `da2a3ae` |
 | Scan shift mode | 200 MHz | setup +1,577.7 ps at SS, hold -23.7 ps at SS and -25.1 ps at FF (the same mesh inputs as in func) | `pdb6`, `da2a3ae` |
-| Input budgets | request 356 ps, fill data 400 ps, mesh 490 ps, AXI4-Lite 889 ps | mesh inputs -159.3 ps. New floorplan at global route: request and fill +53.0 ps, mesh -2.0 ps (estimates) | `pdb6`. `t5`, `e069f5b` |
-| Output budgets | return 400 ps, mesh 445 ps, AXI4-Lite 889 ps | -133.2 ps at `ret0_data[243]` (287 of 1,148 endpoints). New floorplan at global route: return +125.8 ps, mesh +3.9 ps (estimates) | `pdb6`. `t5`, `e069f5b` |
-| Sub-bank budgets, one set for six placements | met in flat timing | `scan_out[0]` -49.9 ps against its 560 ps output budget. The paths across the pins are in the flat timing row | release run, `417be04` |
-| First-beat latency | at most 8 cycles, equal for every sub-bank and port | 8 cycles in all 12 entries of the latency table | bench, `0825db2`. Bench passes on `1ce34b8` |
+| Input budgets | request 356 ps, fill data 400 ps, mesh 490 ps, AXI4-Lite 889 ps | mesh inputs -159.3 ps. Present floorplan at global route: request and fill +50.6 ps, mesh -1.95 ps (estimates) | `pdb6`. `t6`, `4c5b83d` |
+| Output budgets | return 400 ps, mesh 445 ps, AXI4-Lite 889 ps | -133.2 ps at `ret0_data[243]` (287 of 1,148 endpoints). Present floorplan at global route: return +134.5 ps, mesh +1.2 ps (estimates) | `pdb6`. `t6`, `4c5b83d` |
+| Sub-bank budgets, one set for six placements | met in flat timing | `scan_out[0]` -49.9 ps against its 560 ps output budget, and -33.7 ps after the repair at global route of `s13` (estimate). The paths across the pins are in the flat timing row | release run, `417be04`. `s13` |
+| First-beat latency | at most 8 cycles, equal for every sub-bank and port | 8 cycles in all 12 entries of the latency table | bench, `efbd130` |
 | Return port rate | 1 beat per cycle per port, ports on different sub-banks | 1.000 and 1.000 beats per cycle | bench `test=workload` in `pdb6`'s sign-off, `da2a3ae` |
-| Correctors per sub-bank | 2 to 4, beat rate unchanged | all 24 bench runs pass at 2 and 3. No timing run at 2 or 3 | `tests/run_correctors.sh`, `1ce34b8` |
-| Mesh station | one cycle edge to edge | the bench checks every flit and passes | bench, `1ce34b8` |
+| Correctors per sub-bank | 2 to 4, beat rate unchanged | all 24 bench runs pass at 2 and 3. No timing run at 2 or 3 | `tests/run_correctors.sh`, `efbd130` |
+| Mesh station | one cycle edge to edge | the bench checks every flit and passes | bench, `efbd130` |
 | Outline | 1.5 times as wide as tall | 637.48 x 424.98 um, 1.5000 to 1 | `targets-check`, `pdb6` |
 | Sub-bank starting utilization | 53% | 52.95% | `targets-check`, release run |
 | Channels between sub-banks | at most 12 um | 11.96 um, and 10.08 um across the abutment | `targets-check`, `pdb6` |
@@ -40,12 +42,12 @@ an earlier stage of the flow. Every timing figure that includes an SRAM pin rest
 | Routing layers | sub-bank M1 to M5, top to M7, M8 and M9 for power | no net above M5 in the sub-bank or above M7 in the top, no supply above M9 | sign-off `routing`, release run and `pdb6` |
 | SLVT share | at most 25% of cells | sub-bank 0.00% (1 of 21,500), top 7.51% (1,734 of 23,074) | `targets-check`, `pdb6` |
 | Static IR drop | 3% per rail, 0.5% in the sub-bank and 2.5% in the top | sub-bank 1.04%. Top 10.37% on VDD and 12.12% on VSS, with each sub-bank loaded at one node. The top's own analysis reads 18.99% and 26.14%, and 1.78% and 1.72% on the present grid at the grid stage (estimate) | release run. `pdb6`. Grid stage, `c173735` |
-| DRC and LVS | no class of DRC error beyond a stock block's | sub-bank DRC and LVS pass. Top LVS passes, DRC has 923 M6.W.2 and 100 V7.M7.EN.1 markers at the grid's via stacks | release run. `pdb6` |
+| DRC and LVS | no class of DRC error beyond a stock block's | sub-bank DRC and LVS pass. Top LVS passes, DRC has 923 M6.W.2 and 100 V7.M7.EN.1 markers at the grid's via stacks. The present grid alone passes sign-off's deck on the same windows (its cells not placed) | release run. `pdb6`. `t6`'s grid stage |
 | Detailed route | no violation | sub-bank 10 M4 spacing markers at abutting macro pins, top none | release run. `pdb6` |
-| Clock rules | port registers within 44.45 ps of their mean, clock slew at most 60 ps at TT | sub-bank 64.6 ps (1 of 572) and 31 pins over (83.5 ps). Top 53.1 ps (101 of 1,734) and 1 pin over (203.1 ps, reset synchronizer). New sub-bank tree: registers from 130.4 to 151.1 ps at FF, no pin over 60 ps (estimate) | release run. `pdb6`. `c1`, `972230c` |
+| Clock rules | port registers within 44.45 ps of their mean, clock slew at most 60 ps at TT | sub-bank 64.6 ps (1 of 572) and 31 pins over (83.5 ps). Top 53.1 ps (101 of 1,734) and 1 pin over (203.1 ps, reset synchronizer). Present sub-bank tree: registers from 257.7 to 309.8 ps at SS on the global route (estimate) | release run. `pdb6`. `s13`, `efbd130` |
 | Slew and capacitance | 320 ps slew at SS | sub-bank 804 slew misses and 1 capacitance miss, top 155 slew misses | release run. `pdb6` |
 | Flat timing across both levels | no violation | fails in all four sessions: func SS setup -291.6 ps inside the sub-banks and -22.1 ps across the pins, hold -39.7 ps. Func FF hold -21.9 ps (-16.6 ps across the pins). Shift hold -40.6 ps at SS, -24.4 ps at FF | `checks/flat_timing.sh`, `pdb6` |
-| Mutants and coverage | at least 85% of mutants (70% in control), 90% of lines and branches | top 30 of 30 (20 of 20 in control), 94.8% of lines, 98.4% of branches. Sub-bank 30 of 30, 96.55% and 100% | sign-off, `1ce34b8`. Release run |
+| Mutants and coverage | at least 85% of mutants (70% in control), 90% of lines and branches | top 30 of 30 (20 of 20 in control), 94.7% of lines, 98.4% of branches. Sub-bank 30 of 30, 96.55% and 100% | sign-off, `efbd130`. Release run |
 | Four-state simulation | no control output unknown after reset | none over 550 cycles, and the case without the AXI read valid's reset fails | `make four-state`, `1ce34b8` |
 | Scan chains | every chain shifts | all 28 chains pass, and the case with two flops swapped fails | `make scan-sim`, release run and `pdb6` |
 | `signoff`, sub-bank | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass. Routing, ir, slack, clocks and electrical are open | release run, `417be04` |
@@ -59,13 +61,14 @@ four-state simulation and the scan chains. `make views` builds the hand-off view
 integration notes and the first-beat latency table are in `doc/`.
 
 Timing, clock skew and slew, IR drop, the top's DRC, flat timing and both sign-off verdicts are open. Each miss stands
-with its figure in `signoff/pending`. Neither level has been routed since the sub-bank's read path and clock tree and
-the top's floorplan and grid changed. On the sub-bank layout of `5c1dafa` and the clock tree of `972230c`, the new read
-path's first global route reaches zero overflow (run `s8`, the earlier floorplan left 8,573), but it reads -870.7 ps
-before repair, because the channels' clock trees arrive about 250 ps later on the route's parasitics than in the band,
-and no detailed route of the sub-bank has finished on this RTL. The top's mesh station of `e069f5b` reads -2.0 ps on
-the mesh inputs and +3.9 ps on the outputs at global route (run `t5`, estimates). The history and the figures of
-each run are in [Status of the design](runs/status.rst) and the run records in `runs/`.
+with its figure in `signoff/pending`. Neither level has finished a detailed route since the sub-bank's read path and
+clock tree and the top's floorplan and grid changed. With the channels' clock trees entered at their mouths and the
+beat select chained through the correctors (run `s13`), the sub-bank's global route stage now finishes in 21 minutes
+with zero overflow and -196.2 ps setup after its repair, where run `s8` read -870.7 ps before repair and did not
+finish. Its detailed route was still converging (153 markers after 15 iterations) when this README was written. The
+top's present floorplan reads -6.9 ps at global route, with the mesh inputs at -1.95 ps and the return outputs at
++134.5 ps (run `t6`, estimates), and its grid alone passes sign-off's DRC deck. The history and the figures of each
+run are in [Status of the design](runs/status.rst) and the run records in `runs/`.
 
 ## Build and check
 
