@@ -948,7 +948,11 @@ and the band above each stack. Each region gets a separate tree, with one root
 buffer for its ungated registers and one copy of the line gate
 (``u_icg_east_channel``, ``u_icg_east_band``, ``u_icg_west_band`` beside the
 original) on the same clock, enable and test enable for its part of the line
-register.
+register. A channel's root buffer and gate copy stand at the channel's mouth,
+1 um above its stack, and are held in place while the tree builder runs. The
+macros block M1 to M4, so a driver among the stacks reaches a channel only
+through the band, and the net that fed roots in mid-channel took 330 ps on
+the global route's parasitics.
 
 The tree builder places its buffers without regard to the macros, and they are
 legalized afterwards, because the builder treats each group of touching macros
