@@ -270,9 +270,13 @@ neighbouring correctors. Equivalence of the module against the or tree was
 proven with Yosys (``equiv_simple -seq 2``, 1,579 of 1,579 cells), and the
 bench passes on it.
 
-Each run repeated s8's placement and first global route, at 8 threads,
-and was read with the same script (``estimate_parasitics
--global_routing``, SS, before any repair):
+Runs s10 and s10b started from s8's placement, and s13, whose RTL
+differs, was synthesized and placed again by the committed scripts. Each
+took its clock tree and first global route at 8 threads (s13 at 4) and was
+read with the same script (``estimate_parasitics -global_routing``, SS,
+before any repair). The route times come from the files' dates, except
+s8's, which the router logged (15 min 51 s). For s13 the stage run below
+logged 3 min 24 s for the same first route at 8 threads:
 
 .. list-table:: First global route of the sub-bank
    :header-rows: 1
