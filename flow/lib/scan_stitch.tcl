@@ -135,18 +135,21 @@ dict for {clock members} $order {
     incr start $length
     if {![llength $chain]} { error "scan_stitch: chain $index is empty" }
 
-    # start the chain at the end nearer its scan_in pin
+    # end the chain at the end nearer its scan_out pin
+    # with equal port budgets the output side also carries the last flop's
+    # clock-to-output, so it has less time for its wire than the input side.
+    # Ordered for the shorter sum of both wires, the sub-bank's chain 0 ended
+    # at the far end of its channel and missed its output budget by 49.9 ps.
     set in_port [$block findBTerm "scan_in\[$index\]"]
     set out_port [$block findBTerm "scan_out\[$index\]"]
     if {$in_port eq "NULL" || $out_port eq "NULL"} { error "scan_stitch: no scan ports for chain $index" }
-    lassign [$in_port getFirstPinLocation] in_placed in_x in_y
     lassign [$out_port getFirstPinLocation] out_placed out_x out_y
-    if {$in_placed && $out_placed} {
+    if {$out_placed} {
       set first [centre [lindex $chain 0]]
       set last [centre [lindex $chain end]]
-      set forward [expr {[distance [list $in_x $in_y] $first] + [distance $last [list $out_x $out_y]]}]
-      set reverse [expr {[distance [list $in_x $in_y] $last] + [distance $first [list $out_x $out_y]]}]
-      if {$reverse < $forward} { set chain [lreverse $chain] }
+      if {[distance $first [list $out_x $out_y]] < [distance $last [list $out_x $out_y]]} {
+        set chain [lreverse $chain]
+      }
     }
 
     # SI from scan_in or the previous flop's QN
