@@ -346,6 +346,52 @@ from 9,225 to 57 by its fourth pass and to 10 by its seventh. This route had
 not finished when this record was written, so no routed timing of the
 present read path exists yet.
 
+Scan chain ends
+---------------
+
+The chains run along the sub-bank's columns, and the stitch chose each
+chain's direction for the shorter sum of its two port wires. Chain 0
+then ended at the far end of its channel, and ``scan_out[0]`` missed its
+560 ps output budget in every routed run. Both ports have the same budget,
+but the output side also carries the last flop's clock-to-output, so the
+stitch now ends each chain at the end nearer its ``scan_out`` pin
+(``c92b80e``). Placed again from s13's grid stage (side build sc1, 3 min at
+4 threads) and read at placement with ideal clocks:
+
+.. list-table:: Scan port paths at placement, SS
+   :header-rows: 1
+
+   * - Chain
+     - Output before (ps)
+     - Output after (ps)
+     - Input before (ps)
+     - Input after (ps)
+   * - 0
+     - -268.1
+     - -67.5
+     - +271.1
+     - +166.4
+   * - 1
+     - +83.7
+     - +83.7
+     - +172.1
+     - +172.1
+   * - 2
+     - -80.6
+     - +79.3
+     - +223.8
+     - -28.9
+   * - 3
+     - +188.6
+     - +188.6
+     - -32.6
+     - -32.6
+
+Chain 0 still misses before repair. The top's four chains keep their
+direction, and their scan port slacks in shift mode on t6's placement are
+the same to the picosecond. No clock tree, route or scan shift simulation
+has run on this order.
+
 Checks on the RTL
 -----------------
 
