@@ -494,12 +494,12 @@ macros.
    * - s13 detailed route
      - efbd130
      - subbank
-     - detailed route, not finished (153 markers after iteration 15 of 30)
+     - detailed route, not finished (112 markers after 21 of 30 iterations)
      - not read
      - not read
      - not read
      - 0
-     - 153 (in progress)
+     - 112 (in progress)
      - not read
    * - t6 detailed route
      - 4c5b83d

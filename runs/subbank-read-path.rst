@@ -340,8 +340,9 @@ the second route laid on a detour.
 
 The detailed route (``flow/lib/route.tcl``, 8 threads) left 14,895
 markers after its first pass (13 min 39 s) and then 5,241, 5,096, 1,038,
-664, 499, 328, 288, 287, 264 and 155, and 153 from the tenth iteration on,
-at 5 to 7 min an iteration. The release run's sub-bank (sb5) had come down
+664, 499, 328, 288, 287, 264 and 155, 153 from the tenth to the 16th
+iteration, then 152, 151, 627, 140, 113 and 112 after the 21st, at 5 to 10
+min an iteration. The release run's sub-bank (sb5) had come down
 from 9,225 to 57 by its fourth pass and to 10 by its seventh. This route had
 not finished when this record was written, so no routed timing of the
 present read path exists yet.

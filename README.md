@@ -65,7 +65,7 @@ with its figure in `signoff/pending`. Neither level has finished a detailed rout
 clock tree and the top's floorplan and grid changed. With the channels' clock trees entered at their mouths and the
 beat select chained through the correctors (run `s13`), the sub-bank's global route stage now finishes in 21 minutes
 with zero overflow and -196.2 ps setup after its repair, where run `s8` read -870.7 ps before repair and did not
-finish. Its detailed route was still converging (153 markers after 15 iterations) when this README was written. The
+finish. Its detailed route was still converging (112 markers after 21 of 30 iterations) when this README was written. The
 top's present floorplan reads -6.9 ps at global route, with the mesh inputs at -1.95 ps and the return outputs at
 +134.5 ps (run `t6`, estimates), and its grid alone passes sign-off's DRC deck. The history and the figures of each
 run are in [Status of the design](runs/status.rst) and the run records in `runs/`.
