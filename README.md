@@ -14,7 +14,7 @@ edge to the east edge, and the south edge's wires cross `u_subbank1`.
 
 ## Targets and results
 
-The design is **not signed off**. This README describes the checkout at commit `80d333b`. Its routed figures come from
+The design is **not signed off**. This README describes the checkout at commit `6995154`. Its routed figures come from
 the last routed runs, which are the release run's sub-bank (stages at `3e83700` and `8ca0be4`, sign-off at `417be04`)
 and run `pdb6`'s top (the release run's top through the ECO stage of `da2a3ae`). Figures marked as estimates come from
 an earlier stage of the flow: for the sub-bank's present read path and clock tree, run `s13` at global route (`efbd130`),
@@ -30,7 +30,7 @@ Every timing figure that includes an SRAM pin rests on the typical-only SRAM vie
 | Scan shift mode | 200 MHz | setup +1,577.7 ps at SS, hold -23.7 ps at SS and -25.1 ps at FF (the same mesh inputs as in func) | `pdb6`, `da2a3ae` |
 | Input budgets | request 356 ps, fill data 400 ps, mesh 490 ps, AXI4-Lite 889 ps | mesh inputs -159.3 ps. Present floorplan at global route: request and fill +50.6 ps, mesh -1.95 ps (estimates) | `pdb6`. `t6`, `4c5b83d` |
 | Output budgets | return 400 ps, mesh 445 ps, AXI4-Lite 889 ps | -133.2 ps at `ret0_data[243]` (287 of 1,148 endpoints). Present floorplan at global route: return +134.5 ps, mesh +1.2 ps (estimates) | `pdb6`. `t6`, `4c5b83d` |
-| Sub-bank budgets, one set for six placements | met in flat timing | `scan_out[0]` -49.9 ps against its 560 ps output budget, and -33.7 ps after the repair at global route of `s13` (estimate). The paths across the pins are in the flat timing row | release run, `417be04`. `s13` |
+| Sub-bank budgets, one set for six placements | met in flat timing | `scan_out[0]` -49.9 ps against its 560 ps output budget, and -33.7 ps after the repair at global route of `s13` (estimate). With the chains' ends of `c92b80e`, -67.5 ps at placement before repair, where the old order read -268.1 ps (estimates). The paths across the pins are in the flat timing row | release run, `417be04`. `s13`. `sc1`, `c92b80e` |
 | First-beat latency | at most 8 cycles, equal for every sub-bank and port | 8 cycles in all 12 entries of the latency table | bench, `efbd130` |
 | Return port rate | 1 beat per cycle per port, ports on different sub-banks | 1.000 and 1.000 beats per cycle | bench `test=workload` in `pdb6`'s sign-off, `da2a3ae` |
 | Correctors per sub-bank | 2 to 4, beat rate unchanged | all 24 bench runs pass at 2 and 3. No timing run at 2 or 3 | `tests/run_correctors.sh`, `efbd130` |
