@@ -7,7 +7,7 @@ module bank
   input  logic                   rst_n,
   input  logic                   axi_rst_n,
 
-  // request port 0: hit reads
+  // request port 0 for hit reads
   input  logic                   req0_valid,
   output logic                   req0_ready,
   input  logic [SET_W-1:0]       req0_set,
@@ -15,7 +15,7 @@ module bank
   input  logic [CHUNK_W-1:0]     req0_chunk,
   input  logic [ID_W-1:0]        req0_id,
 
-  // request port 1: evictions and fills
+  // request port 1 for evictions and fills
   input  logic                   req1_valid,
   output logic                   req1_ready,
   input  logic                   req1_op,
@@ -479,7 +479,7 @@ module bank
     .west_out (mesh_west_out)
   );
 
-  // the top's own chains 24 to 27 are stitched after synthesis
+  // top chains 24 to 27 are stitched after synthesis
   assign scan_out = {4'd0, subbank_scan_out};
 
 endmodule

@@ -51,7 +51,7 @@ module bank_issue
   localparam int READ_W = SET_W + 1 + CHUNK_W + ID_W;
   localparam int LINE_W = 1 + SET_W + 1 + CHUNK_W + ID_W + DATA_W;
 
-  // ways 12 to 15 select no sub-bank, so such a request is dropped
+  // a request to ways 12 to 15 selects no sub-bank and is dropped
   function automatic logic [SUBBANKS-1:0] subbank_select(input logic [WAY_W-2:0] way_pair);
     logic [SUBBANKS-1:0] select;
     for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
@@ -139,9 +139,10 @@ module bank_issue
 
   // acceptance order between the ports
   // port1_older_q[e][i] is set when port 1 entry i was accepted before port 0
-  // entry e. A tie on one edge takes the round-robin pointer, which moves on
-  // after each tie for one sub-bank. The array is unpacked because Icarus
-  // takes no two variable indices into a packed one.
+  // entry e, and a tie on one edge takes the round-robin pointer, which moves
+  // on after each tie for one sub-bank
+  // the array is unpacked because Icarus takes no two variable indices into
+  // a packed one
   logic [1:0]      port1_older_q [2];
   logic            tie_port1_first_q;
   logic            tie;
@@ -196,7 +197,7 @@ module bank_issue
   assign head1_line = head1_valid && (|head1_target);
   assign head1_fill_chunk = head1_valid && head1_op && fill_open_q && (head1_chunk == fill_expect_q);
 
-  // a new line at the head ends the open fill before its own checks
+  // a new line at the head ends the open fill before it is checked
   assign fill_live = fill_open_q && !head1_line;
   assign reserved = {SUBBANKS{fill_live}} & fill_target_q;
 
@@ -302,8 +303,8 @@ module bank_issue
     .code_check        (code_check)
   );
 
-  // the issue register is cleared on the first reset edge, so a one-shot
-  // is kept for a later chunk
+  // a one-shot stays armed in reset for a later chunk, because the issue
+  // register is cleared on the first reset edge
   assign inject_used = inject_enable && head1_op && (issue1_line || head1_fill_chunk) && !reset;
 
   // issue register

@@ -19,8 +19,9 @@ package bank_pkg;
   localparam int AXI_DATA_W = 32;
   localparam int INJECT_POSITION_W = 9;
 
-  // (266,256) Hsiao code: data bit i takes the i-th odd-weight column of
-  // weight 3 or more, weight 3 first, each weight in ascending order
+  // (266,256) Hsiao code
+  // data bit i takes the i-th odd-weight column of weight 3 or more, weight 3
+  // first and each weight in ascending order
   // the matrix is one flat vector, row j in bits j*DATA_W and up, because
   // Icarus takes no packed-array parameter
   function automatic logic [CHECK_W*DATA_W-1:0] ecc_rows();
@@ -59,7 +60,7 @@ package bank_pkg;
     return check_bits;
   endfunction
 
-  // syndromes of a single-bit error: every data column and every unit vector
+  // single-bit error syndromes (data columns and unit vectors)
   // the rows come in as an argument, because a constant function that reads
   // ECC_ROWS itself makes some simulators evaluate the matrix on every call
   function automatic logic [(1 << CHECK_W)-1:0] ecc_correctable(input logic [CHECK_W*DATA_W-1:0] rows);

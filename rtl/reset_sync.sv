@@ -6,9 +6,9 @@ module reset_sync (
 
   logic [1:0] stage;
 
-  // plain flops on purpose: the kit's scan flops have no asynchronous reset,
-  // so both edges of the pin are synchronized and the reset is applied
-  // synchronously downstream
+  // both edges of the pin are synchronized on plain flops and the reset is
+  // applied synchronously downstream, because the kit's scan flops have no
+  // asynchronous reset
   always_ff @(posedge clk) begin
     stage[0] <= reset_in_n;
     stage[1] <= stage[0];

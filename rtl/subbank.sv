@@ -6,14 +6,14 @@ module subbank
   input  logic                      clk,
   input  logic                      rst_n,
 
-  // port 0 bus: hit reads
+  // port 0 bus for hit reads
   input  logic                      p0_valid,
   input  logic [SET_W-1:0]          p0_set,
   input  logic                      p0_way,
   input  logic [CHUNK_W-1:0]        p0_chunk,
   input  logic [ID_W-1:0]           p0_id,
 
-  // port 1 bus: evictions and fill chunks
+  // port 1 bus for evictions and fill chunks
   input  logic                      p1_valid,
   input  logic                      p1_fill,
   input  logic [SET_W-1:0]          p1_set,
@@ -298,7 +298,7 @@ module subbank
     .read_data  (check_word_read[1][1])
   );
 
-  // bits 27 to 20 of a check word are never read
+  // bits 27 to 20 of a check word are unused
   for (genvar way = 0; way < 2; way++) begin : check_word
     for (genvar macro = 0; macro < 2; macro++) begin : macro_bits
       assign check_read[way][macro] = check_word_read[way][macro][2*CHECK_W-1:0];

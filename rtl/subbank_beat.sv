@@ -35,13 +35,13 @@ module subbank_beat
   logic                                  merged_uncorrectable;
   logic [CORRECTORS-1:0]                 flag_source;
 
-  // beat select chain over the corrected chunks, each slice of the data on
-  // its own copy of the source
-  // The chain follows the correctors' chunks up the left stack's channel
-  // and ends at the right stack's chunk, and each link is a kept net, so that
-  // one slice of wires runs between neighbouring correctors. Left to
-  // synthesis, the or tree took every chunk to one gate and the channel
-  // carried each chunk's wires to it.
+  // beat select chain over the corrected chunks
+  // each data slice has a separate copy of the source
+  // the chain runs up the left stack's channel through the correctors' chunks
+  // to the right stack's chunk, and each link is a kept net so that one slice
+  // of wires runs between neighbouring correctors
+  // without the kept links, synthesis takes all chunks to one or gate and the
+  // channel carries their wires to it
   for (genvar copy = 0; copy < SOURCE_COPIES; copy++) begin : slice
     logic [CORRECTORS-1:0] source;
     logic [SLICE_W-1:0]    chunk_slice [CORRECTORS];

@@ -23,7 +23,7 @@ module subbank_ecc_decoder
 
   // the flags come from a table of the syndrome rather than from the or of
   // the column matches, which keeps the 266-input or off the critical path
-  // the table is read by a shift, because yosys turns an indexed read into a
+  // the table is read by a shift, because Yosys turns an indexed read into a
   // rom and moves the syndrome register into its read port, which puts the
   // lookup back in front of the register
   assign corrected = 1'(ECC_CORRECTABLE >> syndrome);

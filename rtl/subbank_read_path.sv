@@ -18,7 +18,8 @@ module subbank_read_path
   logic [1:0][2*CHECK_W-1:0]        check_word;
   logic [CHUNKS-1:0][CODE_W-1:0]    chunk_code;
 
-  // way and-or, the disabled way's outputs are unknown
+  // way and-or
+  // the outputs of the disabled way are unknown
   for (genvar subarray = 0; subarray < SUBARRAYS; subarray++) begin : subarray_or
     assign subarray_data[subarray] = (data_read[0][subarray] & {DATA_W{data_way_select[subarray][0]}})
                                      | (data_read[1][subarray] & {DATA_W{data_way_select[subarray][1]}});
@@ -29,7 +30,7 @@ module subbank_read_path
                                | (check_read[1][macro] & {(2 * CHECK_W){check_way_select[macro][1]}});
   end
 
-  // repair shift on data, check bits stay in place
+  // repair shift on the data bits
   for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : shift
     assign chunk_code[chunk][DATA_W-1:0] = shift_select[chunk] ? subarray_data[chunk + 1] : subarray_data[chunk];
     assign chunk_code[chunk][CODE_W-1:DATA_W] = check_word[chunk / 2][(chunk % 2) * CHECK_W +: CHECK_W];

@@ -45,9 +45,10 @@ module subbank_sequencer
     return owned;
   endfunction
 
-  // A corrector stays on its own chunk of the earliest beat not yet sent, so
-  // the chunk of beat p is registered at E5+p and one register per corrector
-  // is enough. This relies on the line register holding the line until E8.
+  // a corrector stays on its chunk of the earliest beat not yet sent, and the
+  // chunk of beat p is registered at E5+p
+  // one register per corrector is enough while the line register holds the
+  // line until E8
   function automatic logic takes_chunk(input int index,
                                        input logic [CHUNK_W-1:0] chunk,
                                        input logic [CHUNK_W-1:0] critical,
@@ -119,8 +120,9 @@ module subbank_sequencer
     end
   end
 
-  // beat select, one copy per slice of the beat data, so that no buffer tree
-  // spans the band; keep stops synthesis from merging the copies
+  // beat select per data slice
+  // one copy per slice keeps any buffer tree from spanning the band, and keep
+  // stops synthesis from merging the copies
   for (genvar copy = 0; copy < SOURCE_COPIES; copy++) begin : source_copy
     for (genvar index = 0; index < CORRECTORS; index++) begin : source
       localparam logic [CHUNKS-1:0] OWNED = owned_chunks(index);

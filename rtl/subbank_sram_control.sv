@@ -95,9 +95,11 @@ module subbank_sram_control
     access_set <= request_set;
   end
 
-  // way select, one copy per facing pair, per check macro pair and for the sequencer
-  // keep stops synthesis from merging these registers, which hold the same bit,
-  // into one whose buffer tree spans the sub-bank
+  // way select copies
+  // one copy is kept per facing pair, per check macro pair and for the
+  // sequencer
+  // keep stops synthesis from merging these registers, which hold the same
+  // bit, into one whose buffer tree spans the sub-bank
   (* keep *)
   always_ff @(posedge clk) begin
     way_select <= request_way;
