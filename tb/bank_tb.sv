@@ -394,7 +394,8 @@ module bank_tb;
       fail("axi rvalid with no read outstanding");
     end
 
-    // withdraw requests once the pin is low, give up on responses once the reset is applied
+    // requests are withdrawn once the pin is low and responses are given up
+    // once the reset is applied
     for (int channel = 0; channel < 2; channel++) begin
       if ((!axi_rst_n && axi_state[channel] == 1) || (zero_required && axi_state[channel] == 2)) begin
         if (channel == 0 && axi_state[0] == 2 && !axi_seen[0]) begin

@@ -201,7 +201,8 @@
       end
     endtask
 
-    // latency: every sub-bank, port, way and critical chunk, one request at a time
+    // latency per sub-bank, port, way and critical chunk
+    // one request is in flight at a time
     task test_latency();
       int latency_min [SUBBANKS][2];
       int latency_max [SUBBANKS][2];
@@ -345,7 +346,7 @@
         expect_line(1 - order, second, golden[order == 0 ? 3 : 2][2], "second of two");
       end
 
-      // same edge: round robin
+      // round robin on one edge
       for (int pair = 0; pair < 6; pair++) begin
         int read_tag;
         int evict_tag;
@@ -449,7 +450,8 @@
       drain();
       expect_line(0, tags[0], new_line, "case 1 read after the fill");
 
-      // a new line cuts a fill, the sub-bank stays usable
+      // fill cut by a new line
+      // the sub-bank must stay usable after the cut
       for (int variant = 0; variant < 4; variant++) begin
         int cut_set;
         cut_set = 20 + variant;
@@ -558,7 +560,7 @@
       end
       check_golden(0, 8);
 
-      // every pointer value on every way
+      // all pointer values on all ways
       // a disabled pointer keeps a nonzero index, which the sub-bank must ignore
       for (int round = 0; round < 5; round++) begin
         for (int way = 0; way < WAYS; way++) begin
@@ -737,7 +739,7 @@
       end
       drain();
 
-      // error log: counts and status against the model, then clear
+      // error log against the model, then clear
       axi_read(ADDR_CE_COUNT, value);
       axi_read(ADDR_UE_COUNT, value);
       axi_read(ADDR_STATUS, value);
@@ -811,8 +813,8 @@
       axi_read(ADDR_CE_COUNT, value);
       axi_read(ADDR_UE_COUNT, value);
 
-      // every codeword position through the correctors of every sub-bank, with a
-      // stray second position that a single injection must leave alone
+      // each codeword position in all sub-banks
+      // a single injection must leave the stray second position alone
       for (int position = 0; position < CODE_W; position++) begin
         axi_write(ADDR_INJECT, inject_value(1'b1, 1'b0, 1'b1, position, (position * 3 + 1) % CODE_W));
         for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
@@ -878,8 +880,9 @@
       return '0;
     endfunction
 
-    // odd syndromes that match no column, from words replaced in the data
-    // subarrays after a clean fill; no port can store three errors in a chunk
+    // odd syndromes that match no column
+    // the words are replaced in the data subarrays after a clean fill, because
+    // no port can store three errors in a chunk
     task stored_syndromes();
       int owner [1024];
       int unmatched [$];
@@ -922,8 +925,8 @@
       pick = int'($urandom % unmatched.size());
       chosen[3] = unmatched[pick];
 
-      // way a of every sub-bank takes 803 in every chunk, way b the others,
-      // so that each value passes every corrector
+      // way a takes syndrome 803 in all chunks and way b the chosen values, so
+      // that each value passes through all correctors
       set = 62;
       for (int way = 0; way < WAYS; way++) begin
         line_data_t line;
@@ -978,8 +981,9 @@
       axi_expect(ADDR_CE_COUNT, 32'h0);
     endtask
 
-    // a register write and a corrected beat counted in one cycle: the count takes the
-    // write, the status keeps the beat, so the count moves one cycle after the status
+    // register write against a corrected beat
+    // when both fall in one cycle the count takes the write and the status
+    // keeps the beat, which moves the count one cycle after the status
     task write_against_beat();
       int latency;
       int tag;
@@ -1031,7 +1035,7 @@
       end
     endtask
 
-    // every register, strobes, unmapped addresses
+    // registers, strobes and unmapped addresses
     task test_axi();
       int unmapped [$];
       logic [31:0] value;
@@ -1229,8 +1233,9 @@
       check_golden(0, 8);
       check_golden(20, 2);
 
-      // a read accepted on the edge that first samples rst_n low, and a reset of
-      // exactly the minimum length: the read must leave no beat in any sub-bank
+      // read on the edge that first samples rst_n low
+      // the reset has the minimum length, and the read must leave no beat in
+      // any sub-bank
       for (int subbank = 0; subbank < SUBBANKS; subbank++) begin
         drain();
         tick(4);
@@ -1243,7 +1248,8 @@
       end
     endtask
 
-    // axi reset alone: traffic and the error log keep running
+    // axi reset alone under traffic
+    // traffic and the error log must keep running
     task test_reset_axi();
       logic [31:0] value;
       inject_fill(0, 7, inject_value(1'b1, 1'b0, 1'b1, 33, 0));
@@ -1368,7 +1374,8 @@
       return 0;
     endfunction
 
-    // both resets together: the register file starts again from 0
+    // both resets together
+    // the register file must start again from 0
     task test_reset_both();
       logic [31:0] value;
       for (int variant = 0; variant < 6; variant++) begin
