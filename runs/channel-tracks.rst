@@ -1,11 +1,12 @@
 Channel tracks, the line clock and the ECO stage
-===============================================
+================================================
 
 The first pass left the routed sub-bank 1095 ps short of the clock, with
 440 ps on one leaf of the gated line clock and two data wires of 282 and
 364 ps. These runs find where the wires went and change the global route
-and the clock tree accordingly. Every run starts from the same placement;
-the flow rebuilt it at 8 threads, and its global route gave the same figures.
+and the clock tree accordingly. Every run starts from the same placement,
+which the flow rebuilt at 8 threads and whose global route gave the same
+figures.
 
 Demand in the channels
 ----------------------
@@ -39,8 +40,8 @@ macro that drives them. At the first pass's global route:
 At 130 um in the left channel the largest groups are the write data from
 ``request_data`` (261 nets), the way OR and repair shift on their way to the
 line register (289), the merged chunks on their way to the beat register
-(about 260) and the correctors' own wires. Each group is one 256-bit bus that
-the stacked floorplan needs, so the count is near the floor for this
+(about 260) and the wiring inside the correctors. Each group is one 256-bit
+bus that the stacked floorplan needs, so the count is near the floor for this
 arrangement. A 33 um channel has about 916 M3 and 640 M5 tracks between the
 straps, and the router kept a quarter of each in reserve, which left about
 1170 for about 1040 nets plus the local wiring.
@@ -54,7 +55,7 @@ Global route with more vertical capacity
 ----------------------------------------
 
 Three global routes from the same clock-tree database, judged on the global
-route's own parasitics:
+route's parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -118,16 +119,16 @@ buffered the trunk but not those last nets:
      - -164.8
      - 252
 
-The trial was not taken into the flow. The line clock's skew stays open; the
-hold misses that it causes are scan hops between the gated branch and the
-chunk registers, so the next step is to stitch the chains by clock branch
-before location.
+The trial was not taken into the flow. The line clock's skew stays open.
+The hold misses that it causes are scan hops between the gated branch and
+the chunk registers, and the next step is to stitch the chains by clock
+branch before location.
 
 ECO on the routed database
 --------------------------
 
 The new stage (``make eco-BLOCK``) reads the routed database with the SPEF
-that ``flow/lib/extract.tcl`` writes in a session of its own, repairs on those
+that ``flow/lib/extract.tcl`` writes in a separate session, repairs on those
 wires between an incremental global route and a detailed route of the
 touched nets, and locks every unchanged cell while the placement is
 legalized. A block without a file ``flow/BLOCK/eco.tcl`` takes its routed
@@ -140,9 +141,10 @@ Its first rounds, all on the sub-bank:
 
    * - Round
      - Outcome
-   * - extraction in the ECO's own session, then repair and reroute
+   * - extraction in the ECO session, then repair and reroute
      - the router met 835,229 markers at 30% of its first iteration and ran
-       out of memory (19 GB): extraction had dropped the router's patches
+       out of memory (19 GB), because extraction had dropped the router's
+       patches
    * - ``repair_timing -setup`` on the extracted wires
      - 20 moves in 20 minutes on the worst endpoint (-1095 to -857 ps), then
        no progress in 25 minutes; stopped
@@ -151,12 +153,12 @@ Its first rounds, all on the sub-bank:
    * - unlocked legalization
      - 13,086 nets lost their wires, since the legalizer moved their cells
    * - ``repair_design`` only, cells locked, on the second pass's route
-     - 330 cells added, 675 nets routed again, 10 markers after 30
-       iterations; WNS -480 to -1091 ps (a check session on the ECO's final
-       database): a new long-wire buffer's net was routed through the full
-       channel at 116.8 fF, and its AO21 load took 1305 ps
+     - 330 cells added, 675 nets routed again and 10 markers after 30
+       iterations. WNS went from -480 to -1091 ps in a check session on the
+       ECO's final database, because a new long-wire buffer's net was routed
+       through the full channel at 116.8 fF and its AO21 load took 1305 ps
 
 The last round made the worst path worse, because the repaired nets were
 routed again into the same full channels. The sub-bank therefore has no ECO
-file, and its sign-off run is on the routed database. Hold stays with the
-scan order above, and the slew misses with the channels.
+file, and its sign-off run is on the routed database. The hold misses are
+left to the scan order above, and the slew misses to the channels.

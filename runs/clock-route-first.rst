@@ -11,7 +11,7 @@ before the sub-bank was routed. Its figures are estimates for that reason.
 Sub-bank clock tree
 -------------------
 
-The tree builder put the SRAMs on a macro tree of their own. Their clock
+The tree builder put the SRAMs on a separate macro tree. Their clock
 pins are now held off the net while the tree is built and each joins the
 nearest ungated register leaf afterwards. The first version of that step
 chose leaves of the line register's gated branch, so the leaf search now
@@ -24,7 +24,7 @@ walks up through buffers to the clock port. The tree itself stopped once with
     worst slack min 7.34
     SLVT cells: 0 of 23709
 
-The own clock check read the registers' arrivals at 246.7 to 340.4 ps
+The project's clock check read the registers' arrivals at 246.7 to 340.4 ps
 (mean 298.5) at SS and 145.6 to 220.1 ps at FF, and the SRAM clock pins at
 306.7 to 342.9 ps at SS.
 
@@ -102,12 +102,12 @@ Sub-bank detailed route and extraction
 --------------------------------------
 
 The detailed route (8 threads) ran its full course of iterations in
-2 hours 7 minutes, the last 40 of them on stubborn tiles, and left 10
-violations. The finish stage wrote the database, DEF, netlist, abstract and
-OpenRCX SPEF, the GDS merged without error, and the two timing views were
-written in sessions of their own.
+2 hours 7 minutes, the last 40 of them on a few tiles that kept
+failing, and left 10 violations. The finish stage wrote the database,
+DEF, netlist, abstract and OpenRCX SPEF, the GDS merged without error, and
+the two timing views were written in separate sessions.
 
-The finish stage's own report read setup as met and hold at -61 ps, but it
+The finish stage's report read setup as met and hold at -61 ps, but it
 had not read the SPEF back, so it timed the netlist without the extracted
 wires. The stage now reads its SPEF before reporting. Sign-off extracts
 afresh and confirms the global route's estimate::
@@ -159,5 +159,5 @@ drop reads 1.04% on both rails at ``u_check_b0`` against the sub-bank's
 ``read_data[0]`` pins of vertically abutting macros, and the port registers
 sit up to 110 ps from the mean clock arrival against 44 ps. The sub-bank's
 bench had only the workload run, so coverage (82.8% of lines) and mutants
-(20 of 30) were measured on that run alone; it now runs all twelve. The
-record check has no row yet in ``runs/signoff.csv``.
+(20 of 30) were measured on that run alone. The bench now runs all twelve.
+The record check has no row yet in ``runs/signoff.csv``.

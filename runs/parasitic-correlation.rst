@@ -12,7 +12,7 @@ ECO. ``runs/rc_correlation.tcl`` makes the tables. It runs once on
 ``5_groute.odb`` for the global-route estimate and once on the routed
 database for the rest, at 3 threads, and each session took 21 to 87 s.
 
-The flow's own extraction (``flow/lib/extract.tcl`` and the finish stage)
+The flow's extraction (``flow/lib/extract.tcl`` and the finish stage)
 equals sign-off's. Both run OpenRCX with the kit's ``rcx_patterns.rules`` and
 the same cut resistances, and the SPEFs differ only in their date line. The
 SS, TT and FF files of each sign-off run are the same file, so sign-off's
@@ -234,9 +234,9 @@ neighbours, so its fit leaves a median error of 5.7% in the sub-bank and
 10.7% at the top (90th percentile 14% and 30%). The sub-bank's wires read
 7% to 20% above ``setRC.tcl`` on every layer. At the top M4, M6 and M7 read
 above it, and M3 and M5 read below it, where the top's wires have fewer
-signal neighbours (47% and 25% coupling). The M8 and M9
-resistances in ``flow/lib/setup.tcl`` apply to the grid only and were not
-compared, and the clock estimate (``set_wire_rc -clock -layer M5``) was not
+signal neighbours (47% and 25% coupling). The M8 and M9 resistances in
+``flow/lib/setup.tcl`` apply to the grid only and were not compared, and the
+clock estimate (``set_wire_rc -clock -layer M5``) was not
 compared either.
 
 The 64.7 fF of ``ret0_id[6]``
@@ -273,8 +273,8 @@ west in the south band, and the router followed them:
 At the layer RC of ``setRC.tcl`` the same routed lengths give 52.7 fF, and at
 the fit 53.1 fF. The remaining 11 fF is coupling above the layers' mean,
 from 184 um in the channel beside other wires (81% of the wire's
-capacitance is coupling). The global-route estimate saw
-53.1 fF and 254 ps of this net, and the placement estimate 33.6 fF and
+capacitance is coupling). The global-route estimate saw 53.1 fF and 254 ps
+of this net, and the placement estimate 33.6 fF and
 106 ps, so repair at either stage priced the wire at two thirds of its
 delay or less.
 
@@ -294,9 +294,9 @@ proposed the fitted values. The second ran both estimates with them and
 scaled each level's layer values by the global-route estimate's remaining
 ratio to sign-off, which covers the cuts and detours that the guides lack
 (R by 1.099 and C by 1.005 in the sub-bank, R by 1.055 and C by 1.034 at the
-top), and the placement value by its own ratio. The capacitance differs by level, so the
-lines belong to each block and must be applied after the platform's
-``setRC.tcl`` in ``apply_settings``.
+top), and the placement value by its own ratio. The capacitance differs by
+level, so the lines belong to each block and must be applied after the
+platform's ``setRC.tcl`` in ``apply_settings``.
 
 Sub-bank::
 
@@ -377,7 +377,7 @@ Not checked
 Delays are Elmore delays of the RC networks, not the delay calculator's, and
 couplings are grounded at a factor of one. The flow was not run with the
 new lines and nothing was signed off, so their effect on repair and timing
-is not measured. The ``pdb6`` top was rerouted from the ECO's own global
+is not measured. The ``pdb6`` top was rerouted from the ECO's global
 routes, so 424 of its nets differ in pins from ``5_groute.odb`` and were
 left out of its comparison, and its crossing net has no global-route
 estimate. Clock nets, nets with a non-default rule (12 in the sub-bank) and

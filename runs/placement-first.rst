@@ -2,9 +2,9 @@ Sub-bank and top placement
 ==========================
 
 The sub-bank was placed by ``make ci`` (synthesis, floorplan, power grid,
-placement) with the floorplan of the specification: two stacks of three
-facing subarray pairs around 33 um channels, the port band of 35 um on the
-north edge and the four check macros in the right stack below the band.
+placement) with the floorplan of the specification, which has two stacks of
+three facing subarray pairs around 33 um channels, the port band of 35 um on
+the north edge and the four check macros in the right stack below the band.
 The floorplan report gives 52.95% starting utilization of a 34,815 um2
 core. The first placement, at a global-placement density of 0.60, packed
 the correctors into the two channels::
@@ -55,7 +55,7 @@ the result and was seen to fail once on ``tests/cases/rotated_macro.tcl``
 
 Global route of the 0.40 placement (``make groute-subbank``, M2 to M5,
 0.25 adjustment) overflowed in its first pass and ended with zero overflow
-after 19 extra iterations, which covers review R1::
+after 19 extra iterations, which covers finding R1 of the design review::
 
     Layer   Resource   Demand   Usage (%)
     M2      541946     216499   39.95%
@@ -69,7 +69,7 @@ after 19 extra iterations, which covers review R1::
 The congestion map (doc/images/subbank_congestion.png) shows both
 channels and the middle of the port band near full, while the top corners
 of the band and the rows above the check macros stay below 40%. The
-detours cost timing: the worst path, from a line register bit to a
+detours cost timing. The worst path, from a line register bit to a
 corrected chunk register, has 288 ps and 340 ps in two single wires. The
 correctors' cells need to spread into the open band corners, and the
 stage needs repair after the route. Neither is done yet.
@@ -83,15 +83,15 @@ repair left::
     Endpoint: scan_out[26]            -310.34
     Endpoint: mesh_west_out[55]       -261.70
 
-The chain end of the top's core chain 2 is placed far from its pin, and
-the mesh station flops are placed by the placer without regard to the
-edge they feed. Both are placement causes: the chains' last flops and the
-station flops need to stand near their edges (a region or a placement
-bound), and the mesh paths need repeaters. The sub-bank's timing view is
-not used yet, so no path through a sub-bank is timed at the top.
+The chain end of the top's core chain 2 is placed far from its pin, and the
+mesh station flops are placed by the placer without regard to the edge they
+feed. Both causes lie in the placement. The chains' last flops and the station
+flops need to stand near their edges (a region or a placement bound), and the
+mesh paths need repeaters. The sub-bank's timing view is not used yet, so no
+path through a sub-bank is timed at the top.
 
-The floorplan's own record of how the sub-bank reached zero overflow, each
-row a placement and global route of the same netlist generation at SS:
+The floorplan trials that took the sub-bank to zero overflow follow. Each
+row is a placement and global route of the same netlist generation at SS.
 
 .. list-table::
    :header-rows: 1
@@ -134,5 +134,5 @@ The synthesized beat merge joins chunks 2 and 3 with the merged chunks 0
 and 1 in one gate, which draws about three 256-bit buses through one
 channel mouth. A merge per stack in the RTL would relieve both the route
 and the timing after it. The functional SDC holds ``scan_en`` at 0, so
-``repair_design`` left it unbuffered (28 ns slew at the scan enables); the
+``repair_design`` left it unbuffered (28 ns slew at the scan enables). The
 place stage now lifts that constant for the repair alone.

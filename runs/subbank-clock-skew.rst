@@ -74,14 +74,14 @@ Change
 - ``clock_tree_options`` is ``-no_obstruction_aware``, so tree buffers stay
   where the builder puts them and the detailed placement after the tree
   legalizes them, as at the top.
-- Every clock tree covers one region without macros: the channel beside a
-  stack or the band above it (above 142.8 um in the west, 108.0 um in the
-  east), on one side of the die's vertical centre line. The ungated
-  registers get one root buffer per region at their centroid, and the line
-  clock's gate gets a copy per region on the same clock, enable and test
-  enable. The builder balances the eight trees below the port with five delay
-  buffers.
-- Each SRAM clock pin gets a BUFx8 of its own, fed from the parent of the
+- Each clock tree covers one region without macros, which is the channel
+  beside a stack or the band above it (above 142.8 um in the west and
+  108.0 um in the east) on one side of the die's vertical centre line. The
+  ungated registers get one root buffer per region at their centroid, and
+  the line clock's gate gets a copy per region on the same clock, enable and
+  test enable. The builder balances the eight trees below the port with five
+  delay buffers.
+- Each SRAM clock pin gets a separate BUFx8, fed from the parent of the
   nearest register leaf.
 - A register left on a branch net moves to the nearest leaf below it.
 
@@ -189,7 +189,7 @@ parentheses, at placement parasitics:
      - 2 min 25 s
      - 1 min 33 s to 1 min 45 s
 
-The stage's own lines after the change::
+The stage's report lines after the change::
 
     [INFO CTS-0036]  inserted 5 delay buffers
     [INFO RSZ-0046] Found 661 endpoints with hold violations.

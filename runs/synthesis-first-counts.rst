@@ -35,13 +35,13 @@ macros and the clock gate included.
      - 2,288
      - 1,459
 
-The specification plans about 24,000 cells a sub-bank. Four correctors
-come nearest, so ``CORRECTORS`` stays at its default of 4. Placement then
-adds port and repair buffers, which took the sub-bank to 21,158 cells (see
-the sub-bank placement record). The bank totals about 138,000 placed cells
-against the plan's 158,000, with the top counted at synthesis.
+The specification plans about 24,000 cells a sub-bank. Four correctors come
+nearest, so ``CORRECTORS`` stays at its default of 4. Placement then adds port
+and repair buffers, which took the sub-bank to 21,158 cells (record "Sub-bank
+and top placement"). The bank totals about 138,000 placed cells against the
+plan's 158,000, with the top counted at synthesis.
 
 The locked limits give planned sizes of 48,000 cells for the sub-bank and
-28,000 for the bank, twice the requirements' estimates. The design is held
-to the requirements' estimates. The size check, which allows 1.5 times the
-locked figure, is not affected.
+28,000 for the bank, twice the specification's estimates. The design is
+held to the specification's estimates. The size check, which allows 1.5
+times the locked figure, is not affected.
