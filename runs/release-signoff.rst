@@ -1,14 +1,14 @@
 Release run: make signoff from end to end
 =========================================
 
-``make signoff`` ran from end to end at commit ``417be04`` with 12 threads
-and 12 jobs, over the build folder of the release run in
-``runs/top-eco.rst``. Every stage of both levels was cached from that run
-(the sub-bank's stages through global route from commit ``3e83700``, the
-rest from ``8ca0be4`` and ``31c80a6``, whose inputs to these stages are the
-same as ``417be04``'s), so the target reran only the two sign-off runs and
-the project's own checks. It took 2 h 05 min, 80 min of it in the top's
-DRC deck. The figures below are the run's own.
+``make signoff`` ran from end to end at commit ``417be04`` with 12 threads and
+12 jobs, over the build folder of the release run in the record "Top ECO, the
+spine's M5 straps and the first release run". Every stage of both levels was
+cached from that run (the sub-bank's stages through global route from commit
+``3e83700``, the rest from ``8ca0be4`` and ``31c80a6``, whose inputs to these
+stages are the same as ``417be04``'s), so the target reran only the two
+sign-off runs and the project's checks. It took 2 h 05 min, 80 min of it in
+the top's DRC deck. The figures below come from this run.
 
 Verdicts
 --------
@@ -24,7 +24,8 @@ Verdicts
      - routing, ir, slack, clocks, electrical (all pending)
    * - ``signoff-bank``
      - SIGNOFF FAIL, 23 checks pass
-     - failed: clocks, record; open: ir, drc, slack, electrical, levels
+     - clocks and record failed, and ir, drc, slack, electrical and levels
+       are open
    * - ``ir-split``
      - fails
      - 11.41% on VDD and 13.15% on VSS against 3%
@@ -102,9 +103,9 @@ and no miss at SS or FF.
 IR drop with the sub-banks' power
 ---------------------------------
 
-signoff 1.6d draws each sub-bank's power from its own run (102.6 mW) through
-the top's grid, so the top's ``ir`` check analysed 649.6 mW, where ``pdb4``'s
-run counted the top's own 34.2 mW::
+signoff 1.6d draws each sub-bank's power from the sub-bank's run (102.6 mW)
+through the top's grid, so the top's ``ir`` check analysed 649.6 mW, where
+``pdb4``'s run counted only the top's 34.2 mW::
 
   fail drop/VDD: 10.37 % (at most 2.5), 72.6 mV at u_subbank0 (106.212, 99.672)
   fail drop/VSS: 12.116 % (at most 2.5), 84.8 mV at u_subbank1 (319.14, 99.677)
@@ -136,10 +137,10 @@ the nearest M8 strap of the rail, not the sub-bank's row:
 In the layout 296 via stacks per rail join each sub-bank's M5 straps to the
 M8 straps over it, the same number for all six (counted on the final
 database). How signoff's solver ties a block's current to its pins was not
-read, but the figures point to a load taken near one point. The top's own
-cells reach 20.3 mV on VDD and 20.4 mV on VSS (2.9%) at the clock buffers in
+read, but the figures point to a load taken near one point. The top's cells
+alone reach 20.3 mV on VDD and 20.4 mV on VSS (2.9%) at the clock buffers in
 the spine's centre, which is over the top's 2.5% share without the
-sub-banks' nodes. ``ir-split`` adds the sub-bank's own 1.04%.
+sub-banks' nodes. ``ir-split`` adds the sub-bank's 1.04%.
 
 DRC
 ---
@@ -155,20 +156,20 @@ The deck finished on the top for the first time. It draws 551 of the die's
      - Where
    * - M6.W.2 (M6 at most 640 nm wide across its direction)
      - 932
-     - the grid's M5 to M8 via stacks: one read at (289.95, 3.03) um is a
-       0.054 x 1.536 um M6 pad under a 1.6 um M8 strap (VSS)
+     - the grid's M5 to M8 via stacks (the marker read at (289.95, 3.03) um
+       is a 0.054 x 1.536 um M6 pad under a 1.6 um M8 strap of VSS)
    * - V7.M7.EN.1 (V7 enclosure by M7)
      - 100
      - on the M5 straps' 5.4 um pitch, not read further
 
-So pdngen's stacks from M5 to M8 take the M8 strap's full height on M6 and
-M7. The grid stage was run again on the release run's floorplan with
-``-max_rows 7`` on its two M5 to M8 connections (no later stage, no DRC).
-All 2,242 stacks per rail then have 0.522 um M6 pads, under the 640 nm
-limit, against 1.536 um before, with 7 rows of cuts in each via of the
-stack. The change is not in the flow: it sends the top back to its grid
-stage, its effect on the drop was not measured, and the V7 markers were not
-checked against it.
+The stacks that pdngen builds from M5 to M8 therefore take the M8 strap's full
+height on M6 and M7. The grid stage was run again on the release run's
+floorplan with ``-max_rows 7`` on its two M5 to M8 connections (no later
+stage, no DRC). All 2,242 stacks per rail then have 0.522 um M6 pads, under
+the 640 nm limit, against 1.536 um before, with 7 rows of cuts in each via of
+the stack. The change is not in the flow, because it sends the top back to its
+grid stage. Its effect on the drop was not measured, and the V7 markers were
+not checked against it.
 
 Flat timing
 -----------

@@ -4,9 +4,10 @@ Top clock feed, repair at global route and a hold ECO for the sub-bank
 The top of run ``pdb3`` sat on a clock tree whose core registers arrived at
 about 860 ps at SS, spread from 803 to 991 ps, and it missed setup by 335 ps
 after routing. The sub-bank of run ``sb5`` missed hold by up to 35 ps. These
-runs rebuild the top from its floorplan on the current sub-bank with a clock
-feed of its own for the sub-banks and timing repair at global route, time the
-bank's scan ports in ``shift`` only, and give the sub-bank a hold ECO.
+runs rebuild the top from its floorplan on the current sub-bank with a
+separate clock feed for the sub-banks and timing repair at global route,
+time the bank's scan ports in ``shift`` only, and give the sub-bank a hold
+ECO.
 
 Where the top's latency came from
 ---------------------------------
@@ -16,10 +17,11 @@ register latency in its timing view (``max_clock_tree_path``, 500 ps, the
 sub-bank's gated line register) and balanced the top's registers to that
 with 34 delay buffers. The flow then delayed each sub-bank pin again to the
 core registers' mean less the port registers' latency, so the core
-registers' mean was set by the line register, which the top never talks to.
+registers' mean was set by the line register, which has no timing path to
+the top's registers.
 
-Change: a feed of its own
--------------------------
+Change: a separate feed
+-----------------------
 
 ``flow/bank/clock.tcl`` takes the six clock pins off the net before the tree
 (``clock_off_tree``), so that the tree builder balances the top's registers
@@ -69,13 +71,13 @@ Clock-tree stage of ``pdb4`` (flow of commit ``9ab452c``, 8 threads, on the
      - -13.2
      - +5.9
      - 4,031
-   * - ``pdb4``, own feed, scan ports at 400 ps in ``func``
+   * - ``pdb4``, separate feed, scan ports at 400 ps in ``func``
      - 626.6
      - -285.7 (``scan_out[12]``)
      - -3.2
      - +7.6
      - not kept
-   * - ``pdb4``, own feed, scan ports in ``shift`` only
+   * - ``pdb4``, separate feed, scan ports in ``shift`` only
      - 626.6
      - -24.5
      - -0.09
@@ -89,15 +91,15 @@ enables (-24.5 ps) and ``req1_chunk[0]`` into the issue stage's tie register
 The scan ports in ``func``
 --------------------------
 
-With the latency gone, the worst 28 paths were all scan ports: the bank's
-``scan_in`` into the sub-banks' ``scan_in`` pins and their ``scan_out`` to
-the south edge, up to 290 ps over the 400 ps that the functional
+With the latency gone, the worst 28 paths were all scan ports, from the bank's
+``scan_in`` into the sub-banks' ``scan_in`` pins and from their ``scan_out``
+to the south edge, up to 290 ps over the 400 ps that the functional
 constraints gave them. They cross a row of sub-banks, where no buffer can
 stand. The architecture budgets the scan ports in ``shift`` only, so
 ``constraints/bank_func.sdc`` now keeps their hold checks and takes their
 setup paths as false, and the testbench drives random ``scan_in`` in every
-cycle with ``scan_en`` low, which the gate-level runs on the stitched
-netlist carry to every chain.
+cycle with ``scan_en`` low, which the gate-level runs on the stitched netlist
+carry to every chain.
 
 Repair at global route
 ----------------------
@@ -142,7 +144,7 @@ whole design again. Figures at SS and FF from the stage:
      - 74 hold buffers
 
 After the second route the stage reported -124.4 ps setup (TNS -13.6 ns)
-and -11.1 ps hold, with no overflow: the new route differs from the one
+and -11.1 ps hold, with no overflow. The new route differs from the one
 that the repair worked on. The worst paths are the mesh link's, from
 ``mesh_east_in`` across 342 um of spine to its station flop (one wire of
 234 ps behind a placement buffer) and from the station flops to the east
@@ -158,8 +160,8 @@ route in the third iteration:
 
   [ERROR DRT-1231] Pin corrector\[0\].u_corrector.line\[712\]$_DFF_P_/SI does not have access point
 
-That pin's net kept its wires; a new hold buffer stood in the row below the
-flop. ``flow/lib/eco.tcl`` now destroys the signal wires of every unchanged
+That pin's net kept its wires, and a new hold buffer stood in the row below
+the flop. ``flow/lib/eco.tcl`` now destroys the signal wires of every unchanged
 cell that abuts a new, moved or resized cell (clock nets keep theirs), and it
 counts new cells from the database, since ``repair_timing -hold`` reports
 only the buffers since the last one that it backed out (RSZ-0032 said 1 for
@@ -168,14 +170,14 @@ hold repair alone, because setup repair on the routed channel wires had put
 its buffers in the full channels.
 
 Run ``sb6`` (``sb5``'s routed database and extraction, the ECO stage of
-commit ``6e2f796``, 6 threads): 971 endpoints under the 10 ps margin, 1,712
-BUFx2 added, no cell moved or resized, 2,648 neighbours, 7,300 nets routed
-again (3,247 on new cells), 4,044 wires destroyed. The detailed route went
-from 12,852 markers to the route stage's own 10 M4 markers in five
-iterations (1 h 23 min), with no DRT-1231.
+commit ``6e2f796``, 6 threads) found 971 endpoints under the 10 ps margin and
+added 1,712 BUFx2, with no cell moved or resized. It counted 2,648
+neighbours, routed 7,300 nets again (3,247 on new cells) and destroyed 4,044
+wires. The detailed route went from 12,852 markers to the route stage's
+10 M4 markers in five iterations (1 h 23 min), with no DRT-1231.
 
-Sign-off of ``sb6`` (all checks but ``drc`` and ``mutants`` recorded; those
-two passed in their own run):
+Sign-off of ``sb6`` (all checks but ``drc`` and ``mutants`` recorded, and
+those two passed in a separate run):
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +214,7 @@ The abstract written by the finish stage is the same file as ``sb5``'s. The
 port latency moved by 0.6 ps because the detailed route reshaped short
 pieces of 22 of the 217 clock nets while it cleared markers.
 
-The sub-bank's worst path is unchanged: ``u_read_path.way_select[0]``
+The sub-bank's worst path is unchanged. ``u_read_path.way_select[0]``
 launches at 292 ps, its fanout buffer (125 loads, 72 fF) takes 347 ps, an
 AO22x1 drives 45 fF of channel wire (246 ps), and the line register it
 reaches is clocked at 225 ps on the gated line clock, 67 ps before the
@@ -227,8 +229,8 @@ Run ``pdb4``'s detailed route (10 threads, at most 24 iterations) went from
 2 h 39 min at 8 threads). It was finished and streamed with ``sb6``'s views
 and GDS, whose abstract is the file that the top was placed and routed on.
 
-Sign-off of ``pdb4`` (all checks but ``drc``, recorded; ``drc`` in a run of
-its own did not finish before this record):
+Sign-off of ``pdb4`` (all checks but ``drc``, recorded, while ``drc`` in a
+separate run did not finish before this record):
 
 .. list-table::
    :header-rows: 1
@@ -266,21 +268,21 @@ its own did not finish before this record):
 
 The recorded run failed ``crossings``, since the setup false paths make
 ``scan_in`` asynchronous in ``func`` and the sub-banks' scan inputs are
-opaque pins; ``signoff/bank.toml`` now lists them with their reason, and a
+opaque pins. ``signoff/bank.toml`` now lists them with their reason, and a
 rerun of ``crossings``, ``routing``, ``lvs`` and ``clocks`` on the same
 layout passed all four. The three others had failed only on their pending
 rows. The IR drop rose and was not analysed beyond its location, the
 clock buffers in the spine's centre.
 
-The routed clock tree (``checks/clock_tree.tcl``): core registers at 577.8
-to 650.9 ps at SS (mean 606.7 ps, 73 ps of skew; ``pdb3``: 803 to 991 ps),
-``axi_clk`` registers 44.9 ps early of them on average (27.2 ps at FF),
-and the sub-bank clock pins 218.2 ps ahead of the core registers, against
-the 252.6 ps that the feed aimed at on placement estimates. Flat timing on
-``pdb4`` and ``sb6`` holds across the sub-banks' pins at every corner and
-misses setup there by 115.3 ps at SS; its FF hold miss (-24.7 ps) is the
-``axi_clk`` register file path above. The scan shift simulation passes on
-all 28 chains of these finals, and ``checks/targets.tcl`` passes (SLVT
+On the routed clock tree ``checks/clock_tree.tcl`` read the core registers at
+577.8 to 650.9 ps at SS (mean 606.7 ps and 73 ps of skew, against 803 to 991
+ps in ``pdb3``), the ``axi_clk`` registers 44.9 ps earlier on average (27.2 ps
+at FF), and the sub-bank clock pins 218.2 ps ahead of the core registers,
+against the 252.6 ps that the feed aimed at on placement estimates. Flat
+timing on ``pdb4`` and ``sb6`` holds across the sub-banks' pins at every
+corner and misses setup there by 115.3 ps at SS. Its FF hold miss (-24.7 ps)
+is the ``axi_clk`` register file path above. The scan shift simulation passes
+on all 28 chains of these finals, and ``checks/targets.tcl`` passes (SLVT
 share 0.00% and 2.42%).
 
 Not done
@@ -288,7 +290,7 @@ Not done
 
 The top has no ECO file, so the mesh and return wires and the ``axi_clk``
 root delay stand as routed. The top's DRC run cut the GDS into 551 windows
-and finished 16 in its first six minutes at 4 jobs; it was stopped to land,
+and finished 16 in its first six minutes at 4 jobs. It was stopped to land,
 so the top has no DRC result. The placement stage of ``pdb4`` ran before the
-scan ports' ``func`` constraints changed; every later stage read the new
-ones. ``make signoff`` was not run end to end.
+scan ports' ``func`` constraints changed, and every later stage read the
+new ones. ``make signoff`` was not run end to end.

@@ -4,19 +4,19 @@ Top ECO with a full detailed route
 The top's ECO file of commit ``8ca0be4`` was withdrawn after its incremental
 detailed route stopped with DRT-1231 on a pin of an unchanged net (record
 "Top ECO, the spine's M5 straps and the first release run"). The file is
-back in ``flow/bank/eco.tcl`` (commit ``da2a3ae``) with one addition: after its repairs it
-destroys the wires of every net and keeps the global routes, so the router
-routes the whole top again, as in the route stage, rather than a patch of
-it. Run ``pdb6`` applied it to the release run's routed top.
+back in ``flow/bank/eco.tcl`` (commit ``da2a3ae``) with one addition. After
+its repairs it destroys the wires of every net and keeps the global routes,
+so the router routes the whole top again, as in the route stage, rather
+than a patch of it. Run ``pdb6`` applied it to the release run's routed top.
 
 The ECO
 -------
 
 ``pdb6`` started from the release run's routed database and the flow's
-extraction of it. The stage ran in two sessions with the commands of
-``flow/lib/eco.tcl``: the repairs at 2 threads, writing the database ahead
-of the detailed route, then the detailed route at 8 threads from that
-database. On the routed wires at SS the clock rules gave::
+extraction of it. The stage ran the commands of ``flow/lib/eco.tcl`` in two
+sessions. The first made the repairs at 2 threads and wrote the database
+ahead of the detailed route, and the second ran the detailed route at 8
+threads from that database. On the routed wires at SS the clock rules gave::
 
   clock, routed, SS: core registers' mean 595.7 ps, axi_clk registers' mean 571.7 ps, port latency 253.2 ps
   clock: sub-bank pins up to 30.2 ps late; 1 buffers of 26.1 ps at the register tree's root
@@ -51,7 +51,7 @@ Sign-off
 --------
 
 The finish stage, the GDS and ``signoff run signoff/bank.toml --record``
-followed, then the project's checks, each by its own make target as
+followed, then the project's checks, each by its make target as
 ``make signoff`` runs them. The sub-bank's sign-off is the release run's.
 
 .. list-table::
@@ -82,9 +82,10 @@ followed, then the project's checks, each by its own make target as
 The worst register path is still the mesh link's input into its station
 flop (``mesh_east_in[92]``), and the worst output is now ``ret0_data[243]``.
 The worst slew pins are the station flops' inputs (``mesh_east_out[92]`` at
-0.57 ns, 34 of the 155), and 27 more are output buffers' inputs. Hold is worse at FF: 89 endpoints, the worst
-``mesh_west_in[3]`` into its station flop, where the ECO's own session ended
-at +10.0 ps with the changed nets estimated. The clock nets, whose extracted
+0.57 ns, 34 of the 155), and 27 more are output buffers' inputs. Hold is
+worse at FF, with 89 endpoints and the worst from ``mesh_west_in[3]`` into
+its station flop, where the ECO session had ended at +10.0 ps with the
+changed nets estimated. The clock nets, whose extracted
 delays the hold repair read, were routed again after it, and the paths
 behind the difference were not read.
 
@@ -126,12 +127,13 @@ SLVT share rose from 4.82% to 7.51% of its cells.
 Verdict and the other checks
 ----------------------------
 
-``signoff run`` on ``pdb6`` gave SIGNOFF FAIL with 22 checks passed. It
-read the pending list of ``417be04``, which had no ``bank:clocks`` row yet,
-so ``clocks`` failed instead of standing open. Run again alone
-(``--only clocks``) with the current list, it stands open. Its clone stood outside the
-checkout's folder, so ``lock`` had nothing to compare (N/A), and ``record``
-wrote its figures (N/A). Open: ir, drc, slack, electrical and levels.
+``signoff run`` on ``pdb6`` gave SIGNOFF FAIL with 22 checks passed. It read
+the pending list of ``417be04``, which had no ``bank:clocks`` row yet, so
+``clocks`` failed instead of standing open. Run again alone (``--only
+clocks``) with the current list, it stands open. The run was made in a clone
+outside the checkout's folder, so ``lock`` had nothing to compare (N/A) and
+``record`` wrote its figures (N/A). Open: ir, drc, slack, electrical and
+levels.
 
 - DRC (551 windows, 67 min at 12 jobs): 923 markers of M6.W.2 and 100 of
   V7.M7.EN.1, against 932 and 100 in the release run, since the grid is the

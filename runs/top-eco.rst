@@ -45,15 +45,15 @@ The ECO file of commit ``8ca0be4`` (``flow/bank/eco.tcl``) applied the clock
 stage's rules again on the extracted wires: the register tree's root is
 delayed until no pin is late, each pin is delayed up to its target, and the
 ``axi_clk`` root up to the core's new mean. Every buffer is a BUFx4 at the
-head of its chain, and the count comes from the delay of the chain's own
-first stage, because the new nets carry no extracted parasitics. It then
+head of its chain, and the count comes from the delay of the chain's first
+stage, because the new nets carry no extracted parasitics. It then
 repairs slew, setup (SLVT held back for a second pass) and hold, as the
 global-route stage does.
 
 Run ``pdb5`` (``pdb4``'s routed database and the flow's extraction of it, 3
-threads) ran that file with one difference: a pin whose chain is a single
-buffer took that buffer's own delay as its step (49.1 ps below) instead of
-the root's stage. Both pins concerned needed 1.9 ps, so the counts are the
+threads) ran that file with one difference. A pin whose chain is a single
+buffer took that buffer's delay as its step (49.1 ps below) instead of the
+root's stage. Both pins concerned needed 1.9 ps, so the counts are the
 same. From its report::
 
   clock: sub-bank pins up to 51.4 ps late; 2 buffers of 26.1 ps at the register tree's root
@@ -64,10 +64,10 @@ same. From its report::
 
 The repairs inserted 167 buffers on 188 slew misses, sized 2,164 cells up,
 moved 611 to SLVT and added 865 hold buffers (511 endpoints under the 10 ps
-margin). With the changed nets on their global routes
-the session ended at -53.0 ps setup (TNS -0.97 ns) and +10.0 ps hold, from
--110.5 ps and -23.1 ps on the routed wires. 1,051 cells were added and
-1,218 resized; 9,199 nets were routed again, 3,877 of them on changed cells.
+margin). With the changed nets on their global routes the session ended at
+-53.0 ps setup (TNS -0.97 ns) and +10.0 ps hold, from -110.5 ps and
+-23.1 ps on the routed wires. In all 1,051 cells were added and 1,218
+resized, and 9,199 nets were routed again, 3,877 of them on changed cells.
 
 The detailed route of the 9,199 nets left 33,989 markers after its first
 pass and 3,707 after the second, at 3 threads, and stopped in the third,
@@ -76,13 +76,13 @@ pass and 3,707 after the second, at 3 threads, and stopped in the third,
   [ERROR DRT-1231] Pin mesh_east_out\[189\]$_DFF_P_/SE does not have access point
 
 The stage destroys the wires of every changed cell's nets and of its
-neighbours' signal nets, which had cured the same stop in the sub-bank's
+neighbours' signal nets, which had removed the same stop in the sub-bank's
 ECO. Here the flop, the cells around it and its scan-enable net were all
 unchanged, and the net still had its wires when the route began (checked on
 the database that the stage routes, written again from the same inputs), so
-the router tore it up itself in a later pass. The ECO file is
-withdrawn from the flow (it stands in commit ``8ca0be4``), so the top's ECO
-stage again copies the routed database, and no sign-off figure comes from
+the router itself ripped it up in a later pass. The ECO file is withdrawn
+from the flow (it stands in commit ``8ca0be4``), so the top's ECO stage
+again copies the routed database, and no sign-off figure comes from
 this run. The clock offsets above and the repairs' estimate are what it
 showed.
 
@@ -100,7 +100,7 @@ in sign-off's ``ir`` check, against 3.28% and 3.33%.
 pdngen takes M5 widths of 0.024 um plus a multiple of 0.096 um, so the grid
 was rebuilt with 0.312 um straps everywhere in the top (run ``pdn_t``,
 ``pdb4``'s floorplan, 2 threads). Placement and the clock tree came out
-exactly as in the release run below, which has 0.12 um straps, so the two
+the same as in the release run below, which has 0.12 um straps, so the two
 global routes compare one change:
 
 .. list-table::
@@ -129,17 +129,17 @@ found.
 Release run
 -----------
 
-``make signoff`` runs from an emptied build folder: the sub-bank's stages
-through global route in the previous session (commit ``3e83700``, 8
-threads), the rest at 12 threads from a clean clone that was fast-forwarded
-to ``8ca0be4`` before the top's first stage. The two commits differ only in
-the top's ECO file and the README, so the sub-bank's inputs are the same. The
-stages before detailed route gave the same files as ``sb5`` at 4 threads, and
-the sub-bank's sign-off in the release gave ``sb6``'s figures to the
-picosecond (-293.9, -148.9 and -65.2 ps setup, +3.5 ps hold at FF). Its
+``make signoff`` runs from an emptied build folder. The sub-bank's stages
+through global route ran in the previous session (commit ``3e83700``, 8
+threads), and the rest ran at 12 threads from a clean clone that was
+fast-forwarded to ``8ca0be4`` before the top's first stage. The two commits
+differ only in the top's ECO file and the README, so the sub-bank's inputs are
+the same. The stages before detailed route gave the same files as ``sb5`` at 4
+threads, and the sub-bank's sign-off in the release gave ``sb6``'s figures to
+the picosecond (-293.9, -148.9 and -65.2 ps setup, +3.5 ps hold at FF). Its
 verdict was SIGNOFF OPEN with 22 checks passed, DRC and mutants among them.
-Routing, ir, slack, clocks and electrical are open on their pending rows.
-The sub-bank's sign-off took 17 minutes at 12 jobs.
+Routing, ir, slack, clocks and electrical are open on their pending rows. The
+sub-bank's sign-off took 17 minutes at 12 jobs.
 
 The top's stages up to global route gave the same placement and clock tree
 as ``pdn_t`` above (-150.6 ps at placement with ideal clocks, -16.0 ps and
@@ -154,7 +154,7 @@ went on from the cached global route (``make final-bank``). The worst paths
 at the global route are the mesh link's inputs into the station flops
 (``mesh_west_out[86]`` at -202.4 ps). The detailed route ended with 0
 markers after 10 iterations (14,505 after the first), in 1 h 46 min at 12
-threads. The run had not reached the top's sign-off when this was written,
-so ``make signoff`` has not yet run from end to end.
-Its sign-off and the project's checks are in the record "Release run: make
+threads. The run had not reached the top's sign-off when this record was
+written, so ``make signoff`` had not yet run from end to end. The run's
+sign-off and the project's checks are in the record "Release run: make
 signoff from end to end".

@@ -7,8 +7,8 @@ at the instance's centre (``u_subbank0`` at (106.2, 99.7) um), and its
 current file shows the current leaving the middle of each of the sub-bank's
 M5 straps at that height (3.85 mA on ``u_subbank0``'s strap at x 106.2 um,
 2.67 mA down and 1.19 mA up). The figure therefore follows the distance
-from those middles to the top's via stacks, and not the sub-bank's own
-loads. The top's own analysis draws each sub-bank's current where the
+from those middles to the top's via stacks, and not the sub-bank's loads.
+The project's analysis of the top draws each sub-bank's current where the
 sub-bank draws it.
 
 Method
@@ -21,17 +21,18 @@ top's 165,304 instances at the workload power of sign-off's power run
 sources, and M7's 0.401 ohm/sq for M8 and M9, which the kit does not state.
 The sub-banks' straps are taken off the instances and kept as wires of the
 nets, and a small load is placed on the strap at each M4 to M5 via of the
-sub-bank's own sign-off IR run, 9,801 on VDD and 9,723 on VSS per sub-bank.
+sub-bank's sign-off IR run, 9,801 on VDD and 9,723 on VSS per sub-bank.
 Each load draws its via's current from that run's current file, 146.53 mA
 in all (102.57 mW, so 650.4 mW for the bank as in sign-off). The loads'
 masters are read from a LEF file, since psm stopped with signal 11 in
 ``dbNetwork::libertyCell`` on a master made with odb calls alone.
 ``checks/ir_split.tcl`` runs it, prints it below sign-off's sum and fails
-when either own figure is over 2.5%.
+when either of the top's figures is over 2.5%.
 
 With the sub-bank's 102.6 mW put back on the instance, the same setup gave
-sign-off's figures exactly (10.37%, 72.6 mV at ``u_subbank0``; 12.12%,
-84.8 mV at ``u_subbank1``), so only the attachment differs between the two.
+sign-off's figures exactly (10.37% with 72.6 mV at ``u_subbank0``, and
+12.12% with 84.8 mV at ``u_subbank1``), so only the attachment differs
+between the two.
 
 Results
 -------
@@ -53,7 +54,7 @@ and ended with ``IR SPLIT FAIL (4)``::
 
    * - Rail
      - Sign-off, one node per sub-bank
-     - Own cells alone
+     - Top cells alone
      - Sub-banks at their vias
    * - VDD
      - 10.37% (72.6 mV)
@@ -64,26 +65,26 @@ and ended with ``IR SPLIT FAIL (4)``::
      - 2.95% (20.7 mV)
      - 26.14% (183.0 mV)
 
-The own cells alone miss by themselves in the spine's centre, on VDD at a
-clock buffer as in the release run. The sub-banks' load does not raise them
+The top's cells alone miss in the spine's centre, on VDD at a clock buffer
+as in the release run. The sub-banks' load does not raise them
 (20.3 mV on VDD and 20.7 mV on VSS either way).
 
 Cause
 -----
 
-Every sub-bank's worst load is at the end of a strap on the bank's outer
-edge, 2.4 um into the sub-bank. There the strap is fed from one side only.
-The top's outermost stack stands about 20 um (VSS 23 um) from that end in
-the upper row and about 16 um (VSS 13 um) in the lower row, whose worst
-loads read 88.9 mV on VDD and 63.0 mV on VSS. On ``u_subbank3``'s strap at x 122.4 um
-(15.4 mA in all), the 26 vias beyond the last stack draw 3.19 mA, which
-gives 123.6 mV along the strap's 3.86 ohm/um alone, of the 133.0 mV read.
-The drop is also over the share between the stacks. The worst there is
-91.6 mV at (559.5, 324.1) um in ``u_subbank5``, where one strap feeds a
-macro's supply through vias of 0.41 mA each. Over 17.5 mV are 3,288 of
-50,880 loads between the outermost stacks and 953 of 7,926 beyond them.
+Every sub-bank's worst load is at the end of a strap on the bank's outer edge,
+2.4 um into the sub-bank. There the strap is fed from one side only. The top's
+outermost stack stands about 20 um (VSS 23 um) from that end in the upper row
+and about 16 um (VSS 13 um) in the lower row, whose worst loads read 88.9 mV
+on VDD and 63.0 mV on VSS. On ``u_subbank3``'s strap at x 122.4 um (15.4 mA in
+all), the 26 vias beyond the last stack draw 3.19 mA, which gives 123.6 mV
+along the strap's 3.86 ohm/um alone, of the 133.0 mV read. The drop is also
+over the share between the stacks. The worst there is 91.6 mV at (559.5,
+324.1) um in ``u_subbank5``, where one strap feeds a macro's supply through
+vias of 0.41 mA each. Over 17.5 mV are 3,288 of 50,880 loads between the
+outermost stacks and 953 of 7,926 beyond them.
 
-The sub-bank's own run holds its straps ideal, so a strap's drop between
+The sub-bank's IR run holds its straps ideal, so a strap's drop between
 the top's stacks and the sub-bank's loads is counted in neither sign-off
 figure. The grid needs feed points near both ends of every strap and a
 shorter feed pitch on the straps that carry the macros' supply. That change
@@ -133,13 +134,15 @@ The before figures come from the grid stage of the unchanged checkout and the
 after figures from the changed one, both built from the same synthesized
 netlist and sub-bank views (floorplan and grid, 3 min each at 3 threads).
 ``checks/ir_spread.tcl`` ran unchanged at 3 threads on each ``3_pdn.odb``
-through a scratch folder laid out like sign-off's, with the own cells at 0 W,
-since they are not yet placed there. To see the own cells with the new grid,
+through a scratch folder laid out like sign-off's, with the top's cells at
+0 W, since they are not yet placed there. To see the top's cells with the new
+grid,
 the grid of run ``t3``'s global-routed top was removed and built again with
 each version of the grid script, and the same analysis ran on both. There the
 cells take ``pdb6``'s power by instance name where it exists (13,773 cells,
 8.6 mW) and otherwise the mean of ``pdb6``'s cells of the same master (10,380
-cells, 27.4 mW), 36.0 mW in all, so these own-cell figures are estimates.
+cells, 27.4 mW), 36.0 mW in all, so these figures for the top's cells are
+estimates.
 ``checks/ir_split.tcl`` read the results with ``IR_SPREAD_RESULTS`` and gave,
 for the new grid on ``t3``'s placement::
 
@@ -156,7 +159,7 @@ for the new grid on ``t3``'s placement::
 
    * - Database
      - Grid
-     - Own cells alone (VDD, VSS)
+     - Top cells alone (VDD, VSS)
      - Sub-banks at their vias (VDD, VSS)
    * - grid stage
      - before
@@ -180,11 +183,11 @@ Before the change the worst loads were again at the north end of
 macros of ``u_subbank5`` and ``u_subbank2``, the east column, whose hot straps
 lie 9 um (VDD) and 6 um (VSS) from the nearest M9 strap of their rail. The
 strap model puts 7.7 and 8.1 mV in the straps and stacks there, so about 4 to
-5 mV is in M8 and V8. The own cells' 2.9% of run ``pdb6`` does not appear on
-the current grid, which has the two pairs over the mesh band, with ``t3``'s
-placement. The worst cell is then a mesh input repeater at the west edge (10.3
-mV), not a clock buffer in the spine's centre, and the new grid leaves that
-figure as it was.
+5 mV is in M8 and V8. The 2.9% of the top's cells in run ``pdb6`` does not
+appear on the current grid, which has the two pairs over the mesh band, with
+``t3``'s placement. The worst cell is then a mesh input repeater at the west
+edge (10.3 mV), not a clock buffer in the spine's centre, and the new grid
+leaves that figure as it was.
 
 The grid stage gives 15,694 M5 to M8 stacks per rail instead of 2,478, every
 one of seven rows and one column of cuts, and 3,990 M8 to M9 arrays per rail
@@ -203,5 +206,5 @@ routing and timing on the new grid, and sign-off's ir check, whose one node
 per sub-bank this change does not address. About 40% of the M6 tracks over the
 sub-bank rows now run into a stack pad every 5.4 um, against 5% before. Run
 ``t3``'s global route used 11% of M6, but no global route has run on the new
-grid. The sub-bank's own figure in sign-off is 1.04% against its 0.5% share,
+grid. The sub-bank's figure in sign-off is 1.04% against its 0.5% share,
 which the top's grid cannot change.

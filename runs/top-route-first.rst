@@ -4,10 +4,10 @@ Top detailed route and the first pass of both levels
 The top was routed from the global route of the first pass, which rests on
 the sub-bank's abstract and on timing views written from the sub-bank's
 clock-tree database. Its layout does not depend on the sub-bank's timing, so
-it was finished and signed off with the views of the routed sub-bank of
-``runs/channel-tracks.rst``. The timing figures of the top and of flat timing
-therefore come from final views and final parasitics, while the top's own
-tree was balanced to the older views.
+it was finished and signed off with the views of the routed sub-bank of the
+record "Channel tracks, the line clock and the ECO stage". The timing
+figures of the top and of flat timing therefore come from final views and
+final parasitics, while the top's tree was balanced to the older views.
 
 Detailed route
 --------------
@@ -53,14 +53,14 @@ The top's clock-tree stage was also run on the routed sub-bank's views
 before this route. The sub-bank's clock pin then read about 300 ps more
 insertion, the tree delayed the top's registers to a mean of 1072.5 ps, and
 hold repair stopped with ``RSZ-0060`` after 4806 buffers at 1741 failing
-endpoints. The sub-bank's own clock skew (the gated line clock against the
+endpoints. The sub-bank's clock skew (the gated line clock against the
 register tree) is the cause, and it is open in the sub-bank's records.
 
 Sign-off of both levels
 -----------------------
 
 Both runs read the build that holds the routed sub-bank and this top. The
-sub-bank's run was whole; the top's left out the DRC deck for time.
+sub-bank's run was complete, and the top's left out the DRC deck for time.
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +93,8 @@ sub-bank's run was whole; the top's left out the DRC deck for time.
      - passes
      - not run
 
-The top's ``structure`` and ``crossings`` checks failed on its configuration:
-seven unused AXI data bits and two response bits had no ``[[allow]]``
+The top's ``structure`` and ``crossings`` checks failed on its configuration.
+Seven unused AXI data bits and two response bits had no ``[[allow]]``
 entry, and the reset crossing had an entry for shift mode, where case
 analysis holds both reset pins. Both are corrected in ``signoff/bank.toml``
 and were run again on their own. The ``macros`` and ``lvs`` failures come
@@ -131,15 +131,15 @@ per instance) and fails in all four sessions:
      - -42.9
      - +1917.2, -42.9
 
-The inner figures are the sub-bank's own misses and match its sign-off
+The inner figures are the sub-bank's misses and match its sign-off
 within 18 ps. ``tests/scan_shift/run.sh`` passes all 28 chains on the final
 netlists. Its first run here failed 18 chains, because it took the
 sub-bank chains' inversion count as 0 where the top's stitch report gives
-none. It now reads the count from the sub-bank's own report and fails when
+none. It now reads the count from the sub-bank's report instead and fails when
 a chain has no count (seen on a report with one count removed).
 
-Own checks on the final layouts
--------------------------------
+Project checks on the final layouts
+-----------------------------------
 
 ``checks/clock_tree.tcl`` at SS read the sub-bank's registers at 237.2 to
 518.8 ps (mean 331.2, skew 281.7 ps) and its SRAM clock pins at 305.3 to
