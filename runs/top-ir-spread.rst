@@ -37,9 +37,9 @@ between the two.
 Results
 -------
 
-``BUILD=/var/cache/lepidolite/hir SIGNOFF_DIR=/var/cache/lepidolite/build/signoff
-THREADS=3 tclsh checks/ir_split.tcl`` took 7 min 26 s for the four analyses
-and ended with ``IR SPLIT FAIL (4)``::
+``THREADS=3 tclsh checks/ir_split.tcl``, with ``BUILD`` at a side build of
+run pdb6's top and ``SIGNOFF_DIR`` at that run's sign-off folder, took
+7 min 26 s for the four analyses and ended with ``IR SPLIT FAIL (4)``::
 
   rail      own cells (%)  with subs (%)    + sub (%)  result
   at most             2.5            2.5          3.0
