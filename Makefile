@@ -72,7 +72,8 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/.route.hash
 
 # a block without an ECO file takes its routed database as it is
 # the ECO reads the routed wires' parasitics, so their content is one of its inputs
-$(BUILD)/$(1)/.eco.hash: FORCE $(BUILD)/$(1)/5_route.odb flow/lib/setup.tcl flow/lib/eco.tcl flow/$(1)/setup.tcl \
+$(BUILD)/$(1)/.eco.hash: FORCE $(BUILD)/$(1)/5_route.odb flow/lib/setup.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl \
+    flow/lib/eco_route.sh flow/$(1)/setup.tcl \
     flow/$(1)/clock.tcl $(wildcard flow/$(1)/eco.tcl) constraints/$(1)_func.sdc $(2) \
     $(if $(wildcard flow/$(1)/eco.tcl),$(BUILD)/$(1)/5_route.spef)
 	$$(content_hash)
@@ -83,6 +84,7 @@ $(BUILD)/$(1)/5_route.spef: $(BUILD)/$(1)/.extract.hash
 ifneq ($(wildcard flow/$(1)/eco.tcl),)
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/.eco.hash
 	BLOCK=$(1) $$(OPENROAD) -log $(BUILD)/$(1)/logs/5_eco.log flow/lib/eco.tcl
+	flow/lib/eco_route.sh $(1)
 else
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/.eco.hash
 	cp $(BUILD)/$(1)/5_route.odb $$@

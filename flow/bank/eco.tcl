@@ -121,21 +121,3 @@ close $channel
 report_wns -max >> $report
 report_tns -max >> $report
 report_worst_slack -min >> $report
-
-# every wire goes, and the guides stay
-# An incremental route of the repaired nets and their neighbours stopped in its
-# third iteration with DRT-1231 on the scan-enable pin of an untouched station
-# flop. The whole top is therefore routed again from its global routes, as in
-# the route stage.
-set destroyed_all 0
-foreach net [$design_block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed_all
-  }
-}
-set channel [open $report a]
-puts $channel "wires destroyed ahead of a full detailed route: $destroyed_all"
-close $channel

@@ -134,23 +134,6 @@ global_route -end_incremental -congestion_report_file $report_dir/5_eco_congesti
 # fill, as in the route stage
 place_fill
 
-# detailed route of the touched nets; with no change the routed wires stand
-# as they are, with the route stage's markers
-set drc_report $report_dir/5_eco_drc.rpt
-file delete $drc_report
-if {[dict size $rerouted] > 0} {
-  detailed_route -output_drc $drc_report -verbose 1 {*}$detailed_route_options
-} elseif {[file exists $report_dir/5_route_drc.rpt]} {
-  file copy -force $report_dir/5_route_drc.rpt $drc_report
-}
-set violations 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  set violations [regexp -all {violation type:} [read $channel]]
-  close $channel
-}
-set channel [open $report a]
-puts $channel "detailed route violations after the ECO: $violations"
-close $channel
-
-write_db $build_dir/5_eco.odb
+# the detailed route runs in sessions of its own (eco_route.sh), since the
+# router ends the session when it finds a pin without an access point
+write_db $build_dir/5_eco_groute.odb
