@@ -1,8 +1,8 @@
 # clocks
 create_clock -name clk -period 889 [get_ports clk]
 
-# axi_clk is clk divided by two outside the bank, with its rising edges on
-# every other rising edge of clk, so crossings are timed as single-cycle paths
+# crossings are timed as single-cycle paths because axi_clk, divided by two
+# outside the bank, rises with every other rising edge of clk
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -12,25 +12,24 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the SRAM macros have only a typical view, so they take twice the derate
+# twice the derate on the SRAM macros, which have only a typical view
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x*]
 
 # test mode
-# scan_en is 1 only while shifting, so functional timing holds it low
 set_case_analysis 0 [get_ports scan_en]
 
 # drive and load
-# every pin is driven by a BUFx4 in the neighbour's port band and loads one
-# such buffer (0.5 fF) through about 20 um of wire (0.17 fF/um). Timing views
-# are written with PORT_DRIVERS=0, because write_timing_model would count the
-# driver into every arc.
+# a BUFx4 in the neighbour's port band drives each input, and each output
+# loads one such buffer (0.5 fF) through about 20 um of wire (0.17 fF/um).
+# Timing views are written with PORT_DRIVERS=0 because write_timing_model
+# would count the driver into each arc.
 if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
 
-# port budgets from the registers' mean clock arrival
+# budgets from mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
@@ -63,9 +62,9 @@ set_output_delay {*}$axi -max 889 [get_ports -filter "direction == output" s_axi
 set_output_delay {*}$axi -min 0 [get_ports -filter "direction == output" s_axi_*]
 
 # resets
-# rst_n and axi_rst_n are asynchronous at the pins and feed only their own
-# two-flop synchronizers, so the pin to first stage is bounded to one core
-# period and has no hold check
+# the pin to first stage is bounded to one core period without a hold check
+# because rst_n and axi_rst_n are asynchronous at the pins and feed only
+# their two-flop synchronizers
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$axi 0 [get_ports axi_rst_n]
 set_max_delay -ignore_clock_latency 889 -from [get_ports {rst_n axi_rst_n}]
@@ -88,10 +87,10 @@ set_input_delay {*}$axi -min 0 [get_ports {scan_in[27]}]
 set_output_delay {*}$axi -max 889 [get_ports {scan_out[27]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[27]}]
 
-# the scan ports serve only in shift, where bank_shift.sdc gives them 2.5 ns.
-# In func, scan_en holds every scan flop's SI input deselected and nothing
-# samples scan_out, so their setup paths are false; the hold checks stay.
-# The paths cross a row of sub-banks, where no buffer can stand, and missed
-# the 400 ps that they had here by up to 290 ps.
+# setup from and to the scan ports is false because they serve only in
+# shift, whose constraints give them 2.5 ns. In func, scan_en holds each scan
+# flop's SI input deselected and nothing samples scan_out. The hold checks
+# stay. With 400 ps here, the paths across a row of sub-banks, where no
+# buffer can stand, missed by up to 290 ps in run pdb4.
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]

@@ -2,7 +2,7 @@
 # both clock pins run at 200 MHz from one tester source while shifting
 create_clock -name clk -period 5000 [get_ports clk]
 
-# axi_clk keeps its own pin and tree, in phase with clk
+# axi_clk has a separate pin and tree, in phase with clk
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 1 [get_ports axi_clk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -12,31 +12,29 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the SRAM macros have only a typical view, so they take twice the derate
+# twice the derate on the SRAM macros, which have only a typical view
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x*]
 
 # test mode
-# shift mode times the chains, so scan_en is held high
 set_case_analysis 1 [get_ports scan_en]
 
-# the tester holds both reset pins inactive while shifting, so that the
-# synchronizers, which are on no chain, keep the logic out of reset
+# the tester holds both reset pins inactive while shifting to keep the logic
+# out of reset, because the synchronizers are on no chain
 set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
 
 # drive and load
-# as in functional mode: a BUFx4 at every pin, 4 fF on every output
 if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
 
-# port budgets from the registers' mean clock arrival
+# budgets from mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 
-# functional ports keep their functional budgets
+# functional port budgets
 set request_inputs [get_ports -filter "direction == input" {req0_* req1_*}]
 set_input_delay {*}$core -max 356 $request_inputs
 set_input_delay {*}$core -min 0 $request_inputs
@@ -56,8 +54,9 @@ set_output_delay {*}$axi -max 889 [get_ports -filter "direction == output" s_axi
 set_output_delay {*}$axi -min 0 [get_ports -filter "direction == output" s_axi_*]
 
 # scan
+# chains 0 to 26 shift on clk and chain 27 on axi_clk
 # the tester's scan routing outside the bank takes half of the 5 ns cycle on
-# either side. Chains 0 to 26 shift on clk and chain 27 on axi_clk.
+# either side
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 27} {incr chain} {

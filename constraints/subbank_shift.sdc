@@ -7,26 +7,24 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the SRAM macros have only a typical view, so they take twice the derate
+# twice the derate on the SRAM macros, which have only a typical view
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x*]
 
 # test mode
-# shift mode times the chains, so scan_en is held high
 set_case_analysis 1 [get_ports scan_en]
 
 # drive and load
-# as in functional mode: a BUFx4 at every pin, 4 fF on every output
 if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
 
-# port budgets from the registers' mean clock arrival
+# budgets from mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# functional ports keep their functional budgets
+# functional port budgets
 set inputs [get_ports -filter "direction == input" {p0_* p1_* repair_* rst_n}]
 set_input_delay {*}$core -max 560 $inputs
 set_input_delay {*}$core -min 0 $inputs
@@ -34,8 +32,8 @@ set_output_delay {*}$core -max 560 [get_ports beat_*]
 set_output_delay {*}$core -min 0 [get_ports beat_*]
 
 # scan
-# the bank gives the tester half of the 5 ns cycle at its own pins, and its
-# wire between those pins and a sub-bank takes up to 500 ps more
+# the bank gives the tester half of the 5 ns cycle at its pins, and the
+# wire from those pins to a sub-bank takes up to 500 ps more
 set_input_delay {*}$core -max 3000 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 3000 [get_ports scan_out*]
