@@ -14,8 +14,8 @@ set lib_dir $platform_dir/lib/NLDM
 set sram_masters {fakeram7_64x256 fakeram7_64x28}
 set tap_master TAPCELL_ASAP7_75t_L
 
-# cells kept out of synthesis and repair: the platform's list, and DFFHQx4,
-# which has no scan twin
+# cells kept out of synthesis and repair
+# DFFHQx4 joins the platform's list because it has no scan twin
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 source flow/$block_name/setup.tcl
@@ -32,7 +32,7 @@ proc read_physical_views {} {
   }
 }
 
-# the cell libraries go first, so that SDC units are ps and fF
+# the cell libraries are read first so that SDC units are ps and fF
 proc read_timing_views {{corners {ss ff}}} {
   source $::platform_dir/liberty_suppressions.tcl
   define_corners {*}$corners
@@ -58,9 +58,10 @@ proc apply_settings {} {
   set_dont_use [get_lib_cells $::dont_use_cells]
 
   # parasitics estimate
-  # the block's own values where the platform's read below sign-off's extraction
-  # (runs/parasitic-correlation.rst); clock nets are estimated on M5, at 19 ohm/um
-  # against the platform's 51 for clocks
+  # each block sets its values where the platform's read below sign-off's
+  # extraction (run record "Parasitic estimates against sign-off's
+  # extraction", section "Applied in the flow"). Clock nets are estimated on
+  # M5, at 19 ohm/um against the platform's 51 for clocks.
   source $::platform_dir/setRC.tcl
   foreach {layer resistance capacitance} $::layer_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
@@ -107,8 +108,8 @@ proc load_database {stage} {
   set_layers
 }
 
-# decaps and fillers in every gap, each gap taking the fill of its
-# neighbours' threshold voltage
+# decaps and fillers, each gap taking the fill of its neighbours' threshold
+# voltage
 proc place_fill {} {
   set masters {}
   foreach vt {L SL} {
