@@ -26,9 +26,9 @@ if {[llength $supply_layers] != 1} {
 set supply_layer [lindex $supply_layers 0]
 set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
 
-# Every routing layer under the supply pins' layer is blocked over the whole
-# outline, since the tool's bloated box stops at the last shape and left a
-# strip along the north edge open. The supply layer keeps no obstruction,
+# each routing layer under the supply pin layer is blocked over the whole
+# outline, because the tool's bloated box stops at the last shape and left a
+# strip along the north edge open. The supply layer gets no obstruction,
 # which would cover the pins that the chip's grid lands on.
 set die [$block getDieArea]
 set outline [format "0 0 %g %g" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]

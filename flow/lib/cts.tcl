@@ -1,15 +1,15 @@
 source flow/lib/setup.tcl
 load_database 4_place
 
-# scan flops may be resized from here on; the SDF cells stay out of synthesis only
+# SDF cells are kept out of synthesis only and may be resized from here on
 set dont_use_cells [lsearch -all -inline -not $dont_use_cells SDF*]
 unset_dont_use [get_lib_cells SDF*]
 read_sdc $func_sdc
 
 # stitched chains and port buffers
-# the stitch's odb edits are in the netlist that this session read, so its
-# wires get their first electrical repair here. scan_en is left free, as in
-# placement, so that its buffers and the chains' hold paths are repaired too.
+# the stitch's wires get their first electrical repair here, because the
+# netlist that this session read holds its odb edits. scan_en is freed, as
+# in placement, to repair its buffers and the chains' hold paths too.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -18,12 +18,13 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells $dont_use_cells]
 detailed_placement
 
-# the block's clock plan: macro clock pins held off the tree builder
+# macro clock pins off the tree
 source flow/$block_name/clock.tcl
 clock_off_tree
 
 # register tree
-# without dummy loads, whose inverter the tree builder found no master for (CTS-0118)
+# dummy loads are off because the tree builder found no master for their
+# inverter (CTS-0118)
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -dont_use_dummy_load {*}$clock_tree_options
@@ -33,8 +34,8 @@ repair_clock_nets
 detailed_placement
 global_connect
 
-# constraints again with the tree built, so that port budgets count from the
-# registers' mean clock arrival at each corner
+# the constraints are read again with the tree built, because the port
+# budgets count from the registers' mean clock arrival at each corner
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set design_block [ord::get_db_block]
 
-# parasitics of the routed wires, extracted in a session of their own
+# routed parasitics, extracted in a separate session
 read_spef $build_dir/5_route.spef
 
 set report $report_dir/5_eco.txt
@@ -19,19 +19,19 @@ report_tns -max >> $report
 report_worst_slack -min >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-# cells as routed, to find the nets that the repair touches
+# cells as routed
 remove_fillers
 set routed_cells {}
 foreach inst [$design_block getInsts] {
   dict set routed_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
-# the block's own changes on the routed wires
+# block ECO on the routed wires
 global_route -start_incremental
 source flow/$block_name/eco.tcl
 
-# only new and resized cells move: the rest are locked while the placement
-# is legalized, since every moved cell's nets are routed again
+# all but the new and resized cells are locked while the placement is
+# legalized, because the nets of each moved cell are routed again
 set locked {}
 foreach inst [$design_block getInsts] {
   set name [$inst getName]
@@ -47,7 +47,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # new, moved and resized cells
-# the new cells are counted from the database, since repair_timing -hold
+# new cells are counted from the database because repair_timing -hold
 # resets its buffer count whenever it backs a buffer out, and RSZ-0032 then
 # reports only the buffers since the last one backed out
 set changed {}
@@ -75,8 +75,7 @@ foreach inst [$design_block getInsts] {
   lappend changed $inst
 }
 
-# unchanged cells that abut a changed one, beside it or in the rows above
-# and below
+# unchanged neighbours of changed cells
 set neighbours {}
 foreach inst $changed {
   set box [$inst getBBox]
@@ -92,11 +91,12 @@ foreach inst $changed {
   }
 }
 
-# nets routed again: those on changed cells, and the signal nets of their
-# neighbours
-# the neighbours' wires go too: with them kept, the router stopped in its
+# nets routed again
+# the signal nets of the neighbours are routed again with those of the
+# changed cells, because with their wires kept the router stopped in its
 # third iteration with DRT-1231 on the pin of an untouched net beside a new
-# hold buffer. Clock nets keep their wires, so the tree's latencies stand.
+# hold buffer. The neighbours' clock nets keep their wires to hold the
+# tree's latencies.
 set rerouted {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -114,8 +114,8 @@ dict for {name inst} $neighbours {
   }
 }
 
-# the resizer has already dropped the wires of the nets that it reconnected,
-# so most wires destroyed here are the neighbours'
+# most wires destroyed here are the neighbours', because the resizer has
+# already dropped the wires of the nets that it reconnected
 set destroyed 0
 dict for {name net} $rerouted {
   set wire [$net getWire]
@@ -131,11 +131,12 @@ puts $channel "nets routed again: [dict size $rerouted], $changed_nets of them o
 close $channel
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 
-# fill, as in the route stage
+# decaps and fillers
 place_fill
 
-# detailed route of the touched nets; with no change the routed wires stand
-# as they are, with the route stage's markers
+# detailed route of the touched nets
+# with no net to route again, the routed wires and the route stage's markers
+# stand as they are
 set drc_report $report_dir/5_eco_drc.rpt
 file delete $drc_report
 if {[dict size $rerouted] > 0} {

@@ -2,7 +2,7 @@ source flow/lib/setup.tcl
 set stage $::env(STAGE)
 load_database $stage
 
-# a session of its own, since extraction drops the router's patches from the
-# database that it reads
+# extraction runs in a separate session because it drops the router's
+# patches from the database that it reads
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/$stage.spef

@@ -5,8 +5,8 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
-# hand-off database, DEF and netlist, written ahead of extraction, which
-# drops the router's patches
+# hand-off database, DEF and netlist
+# these are written ahead of extraction, which drops the router's patches
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog -remove_cells [get_lib_cells {FILLER* DECAP* TAPCELL*}] $build_dir/6_final.v
@@ -18,8 +18,8 @@ if {$write_abstract} {
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 
-# the timer reads the extracted wires only from the SPEF, and without it
-# reported the unannotated netlist
+# the SPEF is read back because the timer takes the extracted wires only
+# from it, and without it reported the unannotated netlist
 read_spef $build_dir/6_final.spef
 
 # reports on the extracted wires

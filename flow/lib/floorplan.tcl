@@ -1,7 +1,8 @@
 source flow/lib/setup.tcl
 load_netlist
 
-# scan flop swap, ahead of the floorplan so that its utilization counts the scan flops
+# scan flops are swapped in ahead of the floorplan so that its utilization
+# counts them
 if {[file exists flow/lib/scan_replace.tcl]} {
   source flow/lib/scan_replace.tcl
 } else {

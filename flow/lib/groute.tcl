@@ -1,7 +1,7 @@
 source flow/lib/setup.tcl
 load_database 5_cts
 
-# scan flops may be resized from here on; the SDF cells stay out of synthesis only
+# SDF cells are kept out of synthesis only and may be resized from here on
 set dont_use_cells [lsearch -all -inline -not $dont_use_cells SDF*]
 unset_dont_use [get_lib_cells SDF*]
 source flow/$block_name/clock.tcl
@@ -10,24 +10,26 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
-# capacity kept for detailed routing's pin access and vias
+# capacity kept for pin access and vias
 foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# global route; a congested result is kept for its map and fails the stage at the end
+# global route
+# a congested result is kept for its map and fails the stage at the end
 set congestion_report $report_dir/5_congestion.rpt
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose {*}$groute_options
 estimate_parasitics -global_routing
 
-# repair on the routed wires where the block allows it (groute_repair in its
-# setup): the top's wires across the sub-bank rows and along the spine come
-# out longer than placement estimates them, which left 314 slew misses and
-# took setup from -185 ps after the tree to -319 ps here on an earlier
-# layout. The design is routed again from scratch afterwards, since
-# incremental routing during the repair stopped with GRT-0229 (an edge usage
-# of 65535 against 3400) at the start of the second setup pass.
+# repair on the global route
+# the repair runs where the block's setup sets groute_repair. The top's wires
+# across the sub-bank rows and along the spine come out longer than placement
+# estimates them, which left 314 slew misses and took setup from -185 ps
+# after the tree to -319 ps here in run pdb3. The design is routed again from
+# scratch after the repair, because an incremental route inside it stopped
+# with GRT-0229 (edge usage 65535 against 3400) at the start of the second
+# setup pass in run pdb4.
 if {$groute_repair} {
   set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -47,7 +49,7 @@ if {$groute_repair} {
   estimate_parasitics -global_routing
 }
 
-# overflow from the router's congestion report, which lists every overflowing gcell
+# overflow from the congestion report
 set overflow 0
 set gcells 0
 if {[file exists $congestion_report]} {
@@ -63,7 +65,7 @@ set channel [open $report w]
 puts $channel "global route overflow: $overflow in $gcells gcells"
 close $channel
 
-# the kit's LEFs carry no antenna rules, so there is no antenna repair
+# no antenna repair, because the kit's LEFs carry no antenna rules
 check_placement -verbose
 
 # reports
@@ -78,8 +80,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 write_db $build_dir/5_groute.odb
 write_guides $build_dir/5_groute.guide
 
-# layout and congestion pictures, drawn offscreen in this session, which
-# holds the router's usage
+# layout and congestion pictures
+# these are drawn offscreen in this session because it holds the router's
+# usage
 set ::env(QT_QPA_PLATFORM) offscreen
 gui::show {
   source flow/lib/images.tcl

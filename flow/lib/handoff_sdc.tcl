@@ -1,7 +1,7 @@
 source flow/lib/setup.tcl
 
-# one mode and corner a session, since the budgets count from the registers'
-# clock arrival, which differs by corner
+# one mode and corner per session, because the budgets count from the
+# registers' clock arrival, which differs by corner
 set mode $::env(MODE)
 set sdc_corner $::env(CORNER)
 set source_sdc constraints/${block_name}_$mode.sdc
@@ -12,8 +12,8 @@ foreach lef $block_lefs {
   dict set block_libs $sdc_corner [list [file dirname $lef]/${child}_$sdc_corner.lib]
 }
 
-# the session as sign-off reads it: parasitics first, then the constraints
-# with the port drivers, so that the reference register is the same
+# the parasitics are read ahead of the constraints and the port drivers are
+# kept, as in sign-off, so that the reference register is the same
 read_db $build_dir/6_final.odb
 read_timing_views $sdc_corner
 apply_settings
@@ -22,8 +22,7 @@ set ::clock_tree_built 1
 read_sdc $source_sdc
 set_propagated_clock [all_clocks]
 
-# the reference register of each clock, and its rising clock arrival on the
-# late and early paths
+# reference register arrivals
 set references [dict create]
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   set pin $::clock_arrival::chosen($key)
@@ -36,7 +35,7 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   dict set references $clock [list [get_full_name $pin] $late $early]
 }
 
-# the source's commands in order, each whole
+# whole commands of the source
 set channel [open $source_sdc]
 set commands {}
 set command ""
@@ -51,10 +50,11 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-# Every budget that counted from a reference register counts from the clock
-# port, so its delay takes that register's arrival: added on inputs and
-# subtracted on outputs, the late arrival for -max and the early one for -min.
-# A budget without -max or -min becomes one of each.
+# budgets moved to the clock port
+# a budget that counted from a reference register takes that register's
+# arrival, added on inputs and subtracted on outputs, the late arrival for
+# -max and the early one for -min. A budget without -max or -min becomes one
+# of each.
 proc port_delay {command clock rest} {
   lassign [dict get $::references $clock] pin late early
   if {[regexp {^(-max|-min)\s+(\S+)\s+(.+)$} $rest -> side value targets]} {

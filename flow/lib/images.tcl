@@ -1,7 +1,7 @@
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 
-# placement with pins and straps, rails left out
+# placement with pins and straps
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Layers/M1" visible false
@@ -18,7 +18,7 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 save_image -area $area -width 1400 $report_dir/${block_name}_layout.png
 
-# global route usage over the placement
+# global route usage
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true

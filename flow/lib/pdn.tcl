@@ -3,7 +3,7 @@ load_database 2_floorplan
 
 source flow/$block_name/pdn.tcl
 
-# every supply pin on its net and every net on the grid
+# supply connections and grid check
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -1,7 +1,7 @@
 source flow/lib/setup.tcl
 load_database 6_final
 
-# the routed block as the README shows it, drawn offscreen
+# README layout picture
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "doc/images/${block_name}_layout.png"}]
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]

@@ -8,11 +8,12 @@ buffer_ports
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
-# electrical repair in LVT; SLVT is left to timing repair
-# repair runs ahead of the stitch: repair_design crashed (dbModITerm::getParent)
-# on the network that the stitch's odb edits leave in this session.
-# scan_en is freed from its case analysis for the repair, since it drives every
-# scan flop's SE and switches in shift mode; held, it was left unbuffered.
+# electrical repair in LVT
+# SLVT is left to timing repair. The repair runs ahead of the stitch because
+# repair_design crashed (dbModITerm::getParent) on the network that the
+# stitch's odb edits leave in this session. scan_en is freed from its case
+# analysis for the repair, because it drives each scan flop's SE and
+# switches in shift mode. Held, it was left unbuffered.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -28,7 +29,7 @@ if {[file exists flow/lib/scan_stitch.tcl]} {
   puts "WARNING: flow/lib/scan_stitch.tcl not found, chains stay unstitched"
 }
 
-# supplies of the buffers that repair added
+# supplies of repair buffers
 global_connect
 
 # legal placement

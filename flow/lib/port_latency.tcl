@@ -1,14 +1,5 @@
 source flow/lib/setup.tcl
 
-# the clock latency of a block's port registers, for the parent's tree
-# The parent feeds the block's clock pin so that the registers behind the
-# block's pins are level with the parent's own registers. The Liberty view
-# gives only the earliest and latest register (min_ and max_clock_tree_path),
-# and the tree builder balances to the latest, which in the sub-bank is the
-# line register on the gated branch, far from any pin. This session reads
-# the finished block at one corner, finds the registers that capture from an
-# input or launch to an output, and writes their mean clock arrival.
-# Reset and scan-enable pins reach every register and are left out.
 set latency_corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 set result_file $build_dir/port_latency_$latency_corner.tcl
 
@@ -20,6 +11,7 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/6_final.spef
 
+# reset and scan-enable pins reach every register and are left out
 set clock_ports [get_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
 set skipped [lmap port [concat $clock_ports [get_ports {rst_n scan_en}]] {get_full_name $port}]
 set inputs {}
@@ -29,14 +21,15 @@ foreach port [all_inputs] {
   }
 }
 
-# registers behind the pins: a walk through the netlist, forward from each
-# input through combinational cells and backward from each output, that
-# stops at any cell with a CLK pin
+# registers behind the pins
+# a walk runs through combinational cells, forward from each input through
+# the loads to their outputs or backward from each output through the
+# drivers to their inputs, and stops at each register that it meets (a cell
+# with a CLK pin)
 proc clocked {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL"}]
 }
-# one walk from the given nets, through drivers' outputs (forward) or
-# loads' inputs (backward), adding each register that it meets
+
 proc walk {nets forward} {
   set seen [dict create]
   while {[llength $nets]} {
@@ -68,7 +61,12 @@ dict for {name inst} $registers {
   dict set clock_pins $name/CLK [get_pins $name/CLK]
 }
 
-# the rising edge's arrival, midway between early and late
+# mean arrival of the rising edge, midway between early and late
+# the parent feeds the block's clock pin so that these registers are level
+# with the parent's registers. The Liberty view gives only the earliest and
+# latest register (min_ and max_clock_tree_path), and the tree builder
+# balances to the latest, which in the sub-bank is the line register on the
+# gated branch, far from any pin.
 set values {}
 dict for {name pin} $clock_pins {
   set early [get_property $pin arrival_min_rise]

@@ -1,7 +1,7 @@
 source flow/lib/setup.tcl
 load_database 5_groute
 
-# fill ahead of routing, so that the router sees the decaps' rails
+# fill goes in ahead of routing so that the router sees the decap rails
 place_fill
 
 # detailed route

@@ -32,9 +32,10 @@ proc flops_behind {net} {
   return $found
 }
 
-# reset synchronizers of the top's asynchronous reset pins
-# synthesis may name the last stage after the wire that it drives, so the
-# two stages are found from each pin as well as by instance name
+# reset synchronizers
+# the two stages are found from each asynchronous reset pin as well as by
+# instance name, because synthesis may name the last stage after the wire
+# that it drives
 set asynchronous_resets [dict create bank {rst_n axi_rst_n} subbank {}]
 set synchronizers {}
 foreach port [dict get $asynchronous_resets [$block getName]] {
@@ -51,7 +52,7 @@ foreach inst [$block getInsts] {
 }
 set synchronizers [lsort -unique $synchronizers]
 
-# swap every other DFFHQN for the SDFH of the same drive
+# SDFH swap at the same drive
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -76,13 +77,13 @@ foreach inst [$block getInsts] {
 
   dict for {pin net} $nets { [$scan findITerm $pin] connect $net }
 
-  # SI waits on scan_en until the chains are stitched after global placement
+  # SI is tied to scan_en until the chains are stitched after global placement
   [$scan findITerm SE] connect $enable
   [$scan findITerm SI] connect $enable
   incr swapped
 }
 
-# every register but the synchronizers is now a scan flop
+# check for unscanned flops
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^DFF} $master] && $inst ni $synchronizers} {

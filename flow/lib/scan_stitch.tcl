@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set design [$block getName]
 
-# chains by clock domain: scan_in[k] -> ... -> scan_out[k]
+# chains by clock domain
 set chain_clocks [dict create \
   subbank {0 clk 1 clk 2 clk 3 clk} \
   bank {24 clk 25 clk 26 clk 27 axi_clk}]
@@ -16,7 +16,7 @@ if {[info exists ::scan_chains] && [string is integer -strict $::scan_chains] &&
   error "scan_stitch: the block's setup asks for $::scan_chains chains, the stitch has [dict size $chains]"
 }
 
-# the net that a scan_in port drives, behind its port buffers if it has any
+# scan_in net behind any port buffers
 proc scan_input_net {block name} {
   set port [$block findBTerm $name]
   if {$port eq "NULL"} { error "scan_stitch: no port $name" }
@@ -35,7 +35,7 @@ proc scan_input_net {block name} {
   return $net
 }
 
-# the clock port behind a register, through clock gates and buffers
+# clock port behind a register
 proc clock_source {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
@@ -83,11 +83,12 @@ foreach inst [$block getInsts] {
   dict lappend flops $clock $inst
 }
 
-# snake order over the core in strips of a few flop pitches, cut into
-# chains of equal length. The strips run across the block's logic: rows for
-# the top's horizontal spine, columns for the sub-bank's vertical channels
+# snake order and chain cuts
+# the flops are ordered in strips of a few flop pitches and cut into chains
+# of equal length. The strips run across the logic, in rows for the top's
+# horizontal spine and in columns for the sub-bank's vertical channels
 # (scan_snake in the block's setup), so that a chain crosses between two
-# regions of logic once and not on every strip.
+# regions of logic once and not on each strip.
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set snake [expr {[info exists ::scan_snake] ? $::scan_snake : "rows"}]
@@ -135,11 +136,11 @@ dict for {clock members} $order {
     incr start $length
     if {![llength $chain]} { error "scan_stitch: chain $index is empty" }
 
-    # end the chain at the end nearer its scan_out pin
-    # with equal port budgets the output side also carries the last flop's
-    # clock-to-output, so it has less time for its wire than the input side.
-    # Ordered for the shorter sum of both wires, the sub-bank's chain 0 ended
-    # at the far end of its channel and missed its output budget by 49.9 ps.
+    # chain end nearer scan_out
+    # the output side gets the shorter wire because, with equal port budgets,
+    # it also carries the last flop's clock-to-output. Ordered for the shorter
+    # sum of both wires, the sub-bank's chain 0 ended at the far end of its
+    # channel and missed its output budget by 49.9 ps in the release run.
     set in_port [$block findBTerm "scan_in\[$index\]"]
     set out_port [$block findBTerm "scan_out\[$index\]"]
     if {$in_port eq "NULL" || $out_port eq "NULL"} { error "scan_stitch: no scan ports for chain $index" }
@@ -169,8 +170,7 @@ dict for {clock members} $order {
       incr position
     }
 
-    # scan_out was tied low until now: the last QN takes the tie's place,
-    # behind the port buffers if there are any
+    # last QN in place of the scan_out tie, behind any port buffers
     set net [$out_port getNet]
     set input ""
     set driver [net_driver $net]
@@ -193,15 +193,16 @@ dict for {clock members} $order {
       $input connect $previous
     }
 
-    # every SDFH inverts (QN), so a chain of n flops inverts n times
+    # one inversion per SDFH (QN)
     set inversions [llength $chain]
     puts $summary "$index\t$clock\t[llength $chain]\t$inversions\t[expr {$inversions % 2 ? "inverted" : "true"}]\t-"
     puts "scan_stitch: chain $index on $clock, [llength $chain] flops, $inversions inversions"
   }
 }
 
-# chains through the hardened sub-banks, 4s+k to chain k of sub-bank s,
-# as the top's netlist wires them behind any port and repair buffers
+# chains through the sub-banks
+# top chain 4s+k runs through chain k of sub-bank s, as the netlist wires it
+# behind any port and repair buffers
 proc unbuffered {net} {
   set driver [net_driver $net]
   while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {

@@ -6,7 +6,8 @@ set out $build/$block
 file mkdir $out/reports $out/synth
 
 # slow LVT libraries
-# abc reads no gzip, so the combinational libraries get run-time copies
+# the combinational libraries are unpacked into the build because abc reads
+# no gzip
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libs {}
 foreach name {AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 SIMPLE_LVT_SS_nldm_211120} {
@@ -40,7 +41,7 @@ read_slang {*}$slang_args {*}$files
 setattr -unset init
 
 # generic synthesis
-# no fsm recoding, so that every register keeps its name
+# no fsm recoding, to keep each register's name
 hierarchy -check -top $block
 synth -top $block -flatten -nofsm -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
@@ -55,7 +56,7 @@ opt
 
 # gates
 # the script maps for delay at the core period, then recovers area and sizes
-# gates; adders stay as gates, since the kit's full adders are slow at SS
+# gates. Adders stay as gates because the kit's full adders are slow at SS.
 setundef -zero
 set abc_script "+strash;dch;map,{D},-B,0.9;topo;stime,-c;buffer,-c;upsize,{D},-c;dnsize,{D},-c"
 set constraints $out/synth/abc.constr

@@ -1,11 +1,11 @@
 source flow/lib/setup.tcl
 
-# one corner a session: with both loaded, the fast view took the slow
-# corner's clock-to-output
+# one corner per session, because with both loaded the fast view took the
+# slow corner's clock-to-output
 set view_corner $::env(CORNER)
 
-# a hardened child is timed by its own view at this corner, since the
-# block's setup names only the slow and fast ones
+# each hardened child is timed by its view at this corner, because the
+# block's setup names only the slow and fast views
 foreach lef $block_lefs {
   set child [file rootname [file tail $lef]]
   dict set block_libs $view_corner [list [file dirname $lef]/${child}_$view_corner.lib]
@@ -14,15 +14,15 @@ foreach lef $block_lefs {
 read_db $build_dir/6_final.odb
 read_timing_views $view_corner
 
-# the children's early views, for the early view's arrivals
+# early views of the children, for the early arrivals
 foreach lef $block_lefs {
   set child [file rootname [file tail $lef]]
   read_liberty -corner $view_corner -min [file dirname $lef]/${child}_${view_corner}_early.lib
 }
 apply_settings
 
-# constraints without port drivers (PORT_DRIVERS=0), since the timing model
-# would count the driver into every arc
+# constraints without port drivers (PORT_DRIVERS=0), because the timing
+# model would count the driver into each arc
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -32,12 +32,12 @@ write_timing_model -library_name ${block_name}_$view_corner -cell_name $block_na
   $build_dir/${block_name}_$view_corner.lib
 
 # early view
-# write_timing_model keeps only the latest clock-to-output of each output,
-# which left the models' earliest up to 65 ps later than flat timing, and so
-# kind to the parent's hold. A second library has the same arcs with each
-# output's tables lowered by the gap between its earliest and latest arrival,
-# measured as the model was, without derates or port loads. The parent reads
-# it for hold with read_liberty -min.
+# a second library has the same arcs with each output's tables lowered by
+# the gap between its earliest and latest arrival, measured as the model was,
+# without derates or port loads. write_timing_model keeps only the latest
+# clock-to-output of each output, which left the models' earliest up to 65 ps
+# later than flat timing and optimistic for the parent's hold. The parent
+# reads the second library for hold with read_liberty -min.
 unset_timing_derate
 set_load 0 [all_outputs]
 set shifts [dict create]
