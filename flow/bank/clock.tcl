@@ -4,10 +4,11 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 16
 set clock_cluster_diameter 30
 
-# the tree's taps fall on the sub-banks; moved around them as obstructions,
-# a tap over the spine was put in the south band and its wire back to the
-# spine's leaves took 330 ps, so the taps are placed freely and legalized to
-# the nearest row, and long branches are buffered every 50 um
+# tree options
+# taps are placed freely and legalized to the nearest row, and long branches
+# are buffered every 50 um. The tree's taps fall on the sub-banks, and with
+# the sub-banks as obstructions a tap over the spine was put in the south
+# band, where its wire back to the spine's leaves took 330 ps.
 set clock_tree_options {-no_obstruction_aware -distance_between_buffers 50 -branching_point_buffers_distance 50}
 
 # repair margins over sign-off's extraction
@@ -15,14 +16,14 @@ set setup_margin 10
 set hold_margin 10
 
 # sub-bank clock pins
-# fed through the tree builder, each sub-bank's clock pin was fed early by the
-# latest register latency in its view (max_clock_tree_path, 500 ps at the
-# gated line register), and the tree builder balanced the top's registers to
-# that with delay buffers: the core registers sat about 860 ps down the tree
-# at SS, spread over 190 ps, and 5% derate on that latency cost about 90 ps.
-# So the sub-banks' clock pins are held off the tree builder, which builds
-# the register tree alone, and each is fed by a buffered path of its own
-# (see clock_on_tree).
+# the sub-bank clock pins are held off the tree builder, which builds the
+# register tree alone, and each pin gets a separate buffered feed in
+# clock_on_tree. Through the tree builder, each pin was fed early by the
+# latest register latency in the sub-bank view (max_clock_tree_path, 500 ps
+# at the gated line register), and the top's registers were balanced to that
+# with delay buffers. In run pdb3 the core registers then sat about 860 ps
+# down the tree at SS, spread over 190 ps, and 5% derate on that latency cost
+# about 90 ps.
 proc clock_off_tree {} {
   set ::subbank_clock_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -38,25 +39,19 @@ proc clock_off_tree {} {
 }
 
 # axi_clk tree
-# axi_clk has far fewer registers than clk, so its tree comes out shorter and
-# the crossings into the core would miss hold by the difference. Buffers at
-# its root bring its mean register arrival to within one buffer of the
-# core's, at the slow corner.
+# buffers at the axi_clk root bring its mean register arrival to within one
+# buffer of the core's at the slow corner. axi_clk has far fewer registers
+# than clk, and its shorter tree would make the crossings into the core miss
+# hold by the difference.
 set axi_delay_cell BUFx4_ASAP7_75t_L
 set axi_delay_limit 60
 
 # sub-bank clock feed
-# The clock port stands on the south edge under the middle column, and no
-# row lies between the south band and the spine, so the feed is a root
-# buffer in the south band, one wire north over the middle sub-bank to a hub
-# buffer in the spine's middle, and from the hub a buffer every feed_step um
-# along the spine's middle to each column, where one buffer drives each of
-# the column's two clock pins. Each pin must see the core registers' mean
-# arrival less the mean latency of the registers behind its pins
-# (flow/lib/port_latency.tcl), at the slow corner. Where the feed reaches a
-# pin later than that, the register tree's root takes delay buffers first;
-# then each pin takes delay buffers up to its target. A pin left more than
-# 10 ps late is reported.
+# the feed runs from a root buffer in the south band as one wire north over
+# the middle sub-bank to a hub buffer in the middle of the spine, because the
+# clock port stands on the south edge under the middle column and no row
+# lies between the south band and the spine. Targets are set at the slow
+# corner, and a pin left more than 10 ps late is reported.
 set feed_buffer BUFx12f_ASAP7_75t_L
 set feed_step 60.0
 set feed_delay_cell BUFx4_ASAP7_75t_L
@@ -65,7 +60,7 @@ set root_delay_limit 30
 
 # midway between early and late at one corner, in ps
 proc pin_clock_arrival {pin clock corner} {
-  # the property brings the pin's arrivals up to date after an edit
+  # reading the property brings the pin's arrivals up to date after an edit
   get_property [get_pins $pin] arrival_max_rise
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise 1]
@@ -75,7 +70,7 @@ proc pin_clock_arrival {pin clock corner} {
   return [sta::time_sta_ui [dict get $times $clock $corner]]
 }
 
-# a chain of feed buffers from net at the points, in um; returns the last net
+# feed buffers from net at the points (um), returning the last net
 proc feed_chain {net points prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::feed_buffer]
@@ -113,7 +108,7 @@ proc feed_subbanks {} {
   set port_net [$port getNet]
   set tree_roots [$port_net getITerms]
 
-  # spine: between the south row's top and the north row's bottom
+  # spine between the two rows
   set south_top {}
   set north_bottom {}
   foreach pin $::subbank_clock_pins {
@@ -128,13 +123,14 @@ proc feed_subbanks {} {
   set spine_y1 [tcl::mathfunc::min {*}$north_bottom]
   set spine_mid [expr {($spine_y0 + $spine_y1) / 2}]
 
-  # root buffer in the south band, hub in the spine above it
+  # root buffer and hub
   set box [$port getBBox]
   set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set port_y [ord::dbu_to_microns [$box yMax]]
   set hub_net [feed_chain $port_net [list [list $port_x [expr {$port_y + 3.0}]] [list $port_x $spine_mid]] subbank_clk_trunk]
 
-  # one branch a column along the spine's middle, one buffer a pin
+  # one branch per column along the middle of the spine, with a buffer every
+  # feed_step um and one buffer for each of the column's two clock pins
   set columns [dict create]
   foreach pin $::subbank_clock_pins {
     lassign [$pin getAvgXY] found x y
@@ -154,7 +150,8 @@ proc feed_subbanks {} {
   detailed_placement
   estimate_parasitics -placement
 
-  # targets: the core registers' mean less the port latency
+  # each pin must see the core registers' mean arrival less the mean latency
+  # of the registers behind its pins (flow/lib/port_latency.tcl)
   set core [mean_clock_arrival clk ss]
   set late 0.0
   foreach pin $::subbank_clock_pins {
@@ -163,7 +160,7 @@ proc feed_subbanks {} {
   }
   puts [format "clock: feed %.1f ps late of the core registers' mean %.1f less %.1f" $late $core $port_latency]
 
-  # the register tree's root is delayed until no feed is late
+  # a late feed first delays the register tree's root until no feed is late
   set x $port_x
   set y [expr {$port_y + 3.0}]
   set added 0
@@ -192,7 +189,7 @@ proc feed_subbanks {} {
   }
   puts [format "clock: %d delay buffers at the register tree's root, core mean %.1f ps" $added $core]
 
-  # each pin delayed to its target
+  # each pin then takes delay buffers up to its target
   set target [expr {$core - $port_latency}]
   foreach pin $::subbank_clock_pins {
     set name [[$pin getInst] getName]

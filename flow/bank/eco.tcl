@@ -1,10 +1,10 @@
 # clock delays on the routed wires
-# The tree stage sets its delay buffers on placement estimates, and on the
-# routed wires the sub-bank pins came out up to 51 ps late of their target and
-# the axi_clk registers 45 ps early of the core's at SS. The tree stage's rules
-# are applied again here. Each buffer goes in at the head of its chain and adds
-# one stage of the chain's own delay, which sets the count, because the new
-# short nets have no extracted parasitics.
+# the tree stage's rules are applied again here, because its delay buffers
+# were set on placement estimates, and on the routed wires the sub-bank pins
+# came out up to 51 ps late of their target and the axi_clk registers 45 ps
+# early of the core's at SS. Each buffer goes in at the head of its chain and
+# is counted as one stage of the chain's delay, because the new short nets
+# have no extracted parasitics.
 uplevel #0 [list source $block_port_latency]
 set eco_port_latency $port_latency(subbank,ss)
 
@@ -58,7 +58,7 @@ set channel [open $report a]
 puts $channel [format "clock, routed, SS: core registers' mean %.1f ps, axi_clk registers' mean %.1f ps, port latency %.1f ps" \
   $core $axi $eco_port_latency]
 
-# register tree's root
+# register tree root
 set root_tail {}
 foreach inst [$design_block getInsts] {
   if {[string match clk_root_delay_0* [$inst getName]]} { set root_tail $inst }
@@ -84,7 +84,8 @@ foreach name $eco_pins {
     if {[$iterm isOutputSignal]} { set tail [$iterm getInst] }
   }
   set arrival [pin_clock_arrival $name/clk clk ss]
-  # a chain of one buffer drives the pin itself, so the root's stage stands in
+  # the root's stage stands in for a chain of one buffer, which drives the
+  # pin itself
   set head [eco_chain_head $tail]
   set step [expr {$head eq $tail ? $root_step : [eco_stage_delay $head]}]
   set added [eco_stages [expr {$target - $arrival}] $step]
@@ -106,7 +107,7 @@ puts $channel [format "clock: axi_clk %.1f ps early of the core's new mean %.1f;
   [expr {$core - $axi}] $core $axi_added $axi_step]
 close $channel
 
-# slew, setup with SLVT held back for a second pass, then hold
+# slew, setup and hold, SLVT in the second setup pass
 repair_design
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
@@ -122,11 +123,11 @@ report_wns -max >> $report
 report_tns -max >> $report
 report_worst_slack -min >> $report
 
-# every wire goes, and the guides stay
-# An incremental route of the repaired nets and their neighbours stopped in its
-# third iteration with DRT-1231 on the scan-enable pin of an untouched station
-# flop. The whole top is therefore routed again from its global routes, as in
-# the route stage.
+# wires removed, guides kept
+# the whole top is routed again from its global routes, as in the route
+# stage, because an incremental route of the repaired nets and their
+# neighbours stopped in its third iteration with DRT-1231 on the scan-enable
+# pin of an untouched station flop
 set destroyed_all 0
 foreach net [$design_block getNets] {
   if {[$net isSpecial]} continue

@@ -1,13 +1,14 @@
 set design_block [ord::get_db_block]
 
-# outline from the sub-bank's abstract: three columns of sub-banks with
-# plain channels, the width 1.5 times the height, and the spine taking
-# what is left of the height after the two rows and the south band
+# outline from the sub-bank abstract
+# three columns of sub-banks with plain channels set the width, the height is
+# the width over 1.5, and the spine takes what the two rows and the south
+# band leave of the height
 set subbank_master [[ord::get_db] findMaster subbank]
 set subbank_width [ord::dbu_to_microns [$subbank_master getWidth]]
 set subbank_height [ord::dbu_to_microns [$subbank_master getHeight]]
 
-# sub-bank columns step on the M5 track pitch, so the pins of every copy stay on track
+# columns step on the M5 track pitch to keep the pins of each copy on track
 set track_pitch 0.048
 set column_step [expr {floor(($subbank_width + $channel_width) / $track_pitch) * $track_pitch}]
 set column_x0 [expr {ceil($edge_margin / $track_pitch) * $track_pitch}]
@@ -22,7 +23,8 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 set_layers
 
-# sub-banks around the spine, the north row mirrored so that every port edge faces it
+# sub-banks around the spine, the north row mirrored so that each port edge
+# faces it
 set south_y [expr {ceil($south_band / $track_pitch) * $track_pitch}]
 set north_y [expr {floor(($die_height - $core_margin - $subbank_height) / $track_pitch) * $track_pitch}]
 set spine_y0 [expr {$south_y + $subbank_height}]
@@ -53,11 +55,11 @@ if {$placed != 6} {
 insert_taps
 
 # mesh pin heights
-# eastbound bit i and westbound bit i on neighbouring M6 tracks, the same
-# heights on both edges, the group centred in the spine. Each M8 strap over
-# the group keeps a gap of free tracks under it for the grid's via stacks
-# (flow/bank/pdn.tcl finds the gaps from these pins), the two straps of a
-# pair being one strap width and one spacing apart.
+# eastbound and westbound bit i take neighbouring M6 tracks at the same
+# heights on both edges, with the group centred in the spine. Under each M8
+# strap over the group a gap of free tracks is kept for the grid's via
+# stacks, and the two straps of a pair are one strap width and one spacing
+# apart. flow/bank/pdn.tcl finds the gaps from these pins.
 set m6_pitch 0.064
 set m6_offset 0.016
 set mesh_bits [llength [get_ports mesh_east_in*]]
@@ -107,19 +109,12 @@ for {set bit 0} {$bit < $mesh_bits} {incr bit} {
 close $table
 
 # mesh station and repeaters
-# Each direction's station flops stand in a column near the bank's centre,
-# where the input side (372 ps after the 490 ps budget) and the output side
-# (417 ps less clock-to-output) balance. The input side also loses about
-# 60 ps of derate on the clock, because the budget's reference register is
-# timed late and the station flop early, so each column stands mesh_offset
-# um from the centre toward its own input edge. Repeaters stand at a fixed
-# pitch on each side of a flop, each on its bit's own row, the first and
-# last at the edge pins. All are placed here, firm, and their nets are kept
-# from repair, so that placement and repair build the rest of the spine
-# around them. The flops of successive bits step across mesh_flop_stagger
-# places of mesh_flop_footprint each, so that their pins spread over several
-# gcells. In one column, flop beside flop, the two columns took 1,839 of
-# the 2,072 overflow of a first global route pass.
+# the station flops of each direction stand in a column near the bank's
+# centre, where the input side (372 ps after the 490 ps budget) and the
+# output side (417 ps less clock-to-output) balance. Each column stands
+# mesh_offset um from the centre toward its input edge, because the input
+# side also loses about 60 ps of derate on the clock, with the budget's
+# reference register timed late and the station flop early.
 set core_x0 [ord::dbu_to_microns [[$design_block getCoreArea] xMin]]
 set core_x1 [ord::dbu_to_microns [[$design_block getCoreArea] xMax]]
 set bank_centre [expr {($core_x0 + $core_x1) / 2}]
@@ -138,9 +133,10 @@ foreach inst [$design_block getInsts] {
   }
 }
 
-# free sites nearest to (x, y): the row that holds y first, searched outward
-# from x up to max_shift um, then the next rows by distance, up to max_rows;
-# footprint, in um, books more sites than the cell takes
+# firm placement on the free sites nearest to (x, y)
+# the search runs outward from x up to max_shift um in the row that holds y,
+# then in the next rows by distance up to max_rows. A footprint (um) books
+# more sites than the cell takes.
 proc place_firm {inst x y {max_shift 21.6} {max_rows 1} {footprint 0}} {
   global occupied site_width site_height
   set dbu_y [ord::microns_to_dbu $y]
@@ -185,7 +181,7 @@ proc place_firm {inst x y {max_shift 21.6} {max_rows 1} {footprint 0}} {
   error "no free site for [$inst getName] near ($x, $y)"
 }
 
-# a buffer between the net's driver and all its loads, under its own name
+# buffer between a net's driver and all its loads, under the given name
 proc insert_repeater {net name {cell {}}} {
   if {$cell eq ""} {
     set cell $::mesh_repeater
@@ -200,8 +196,16 @@ proc net_of_port {name} {
   return [[[ord::get_db_block] findBTerm $name] getNet]
 }
 
-# one chain per bit and direction: input pin, repeaters up to the flop,
-# flop and its output inverter, repeaters to the output pin
+# one chain per bit and direction
+# each chain runs from the input pin through repeaters to the flop and its
+# output inverter, then through repeaters to the output pin. Repeaters stand
+# at a fixed pitch on each side of a flop, each on its bit's row, the first
+# and last at the edge pins. All are placed firm here and their nets are
+# kept from repair, so that placement and repair build the rest of the spine
+# around them. The flops of successive bits step across mesh_flop_stagger
+# places of mesh_flop_footprint each to spread their pins over several
+# gcells. With the flops side by side in one column, the two columns took
+# 1,839 of the 2,072 overflow of a first global route pass.
 set mesh_cells {}
 set inverter_master [[ord::get_db] findMaster $mesh_inverter]
 set flop_master [[ord::get_db] findMaster $mesh_flop]
@@ -248,12 +252,15 @@ foreach direction {east west} {
     }
   }
 }
+
+# repair exclusions and routing rule
 # the flops stay open to repair, whose buffers on scan_en must reach their
 # scan enables, and so do their QN nets, from which the chains are stitched.
-# The chain's nets carry a rule of the kit's own widths and spacings, because
-# the global router assigns every net with a rule and a negative slack to
-# the layers of least resistance, where of the other nets it takes only the
-# worst 15 percent. Without it 93% of the inner input segments ran on M2.
+# The chain's nets carry a rule that repeats the kit's widths and spacings,
+# because the global router assigns each net with a rule and a negative
+# slack to the layers of least resistance, where of the other nets it takes
+# only the worst 15 percent. Without the rule 93% of the inner input
+# segments ran on M2.
 create_ndr -name mesh_chain \
   -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
   -spacing {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032}
@@ -273,8 +280,10 @@ foreach cell $mesh_cells {
 }
 puts [format "mesh: %d station cells, flops %.1f um from the centre toward their inputs" [llength $mesh_cells] $mesh_offset]
 
-# south edge, west to east, centred on sb1: requests and fill data, the
-# clocks and resets, then returns, AXI4-Lite and scan out
+# south pins
+# from west to east and centred on sb1, the pins are scan in and enable,
+# requests and fill data, the clocks and resets, then returns, AXI4-Lite and
+# scan out
 set south_names {}
 foreach pattern {scan_in* scan_en req0_* req1_* fill_data* clk axi_clk rst_n axi_rst_n ret0_* ret1_* s_axi_* scan_out*} {
   lappend south_names {*}[bus_bits $pattern]
@@ -297,14 +306,14 @@ foreach name $south_names {
 }
 
 # south crossing
-# Every south pin but the clocks and scan reaches the spine in one M7 wire
+# each south pin but the clocks and scan reaches the spine in one M7 wire
 # over sb1, from a buffer at the pin in the south band to one at the spine's
-# south edge, the strong one driving the crossing. The wire keeps the
-# default rule. The kit's M7 width table allows 0.032 um and next 0.16 um,
-# too wide for 932 wires over sb1, and at double spacing the global router
-# gave up the rule on congested nets and restarted its extra iterations each
-# time (GRT-0273). At SS a BUFx12f crosses 180 um of M7 in 88 ps at the
-# densest coupling (runs/crossing_delay.tcl).
+# south edge, with the strong buffer driving the crossing. At SS a BUFx12f
+# crosses 180 um of M7 in 88 ps at the densest coupling
+# (runs/crossing_delay.tcl). The wire keeps the default rule. The kit's M7
+# width table allows 0.032 um and next 0.16 um, too wide for 932 wires over
+# sb1, and with double spacing the global router gave up the rule on
+# congested nets and restarted its extra iterations each time (GRT-0273).
 set band_y [expr {$core_margin + 0.135}]
 set spine_edge_y [expr {$spine_y0 + $macro_halo_y + 0.135}]
 set crossings 0

@@ -1,8 +1,9 @@
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
-# the cells that floorplan.tcl keeps from repair are also kept out of global
-# connections, so they are released while it runs
+# dont-touch cells are released while global_connect runs, because the
+# cells that floorplan.tcl keeps from repair are also kept out of global
+# connections
 set kept_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -16,18 +17,20 @@ foreach inst $kept_cells {
 }
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# the top's own cells: rails and M5 straps in the spine and the south band
+# rails and M5 straps for the top's cells
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
 
-# M8 pairs over the south band, in the spine's margins beside the mesh link
-# and over the gaps that the mesh pin table leaves for them; narrow M8 straps
-# over the two rows of sub-banks; M9 across all of them. An M8 strap must lie
-# within the band, spine or row that it feeds: one that crossed a sub-bank
-# edge would pull the M5 straps beside it into the block.
+# upper straps
+# M8 pairs lie over the south band, in the spine's margins beside the mesh
+# link and over the gaps that the mesh pin table leaves for them. Narrow M8
+# straps cover the two rows of sub-banks, and M9 runs across all of them. An
+# M8 strap must lie within the band, spine or row that it feeds, because one
+# that crossed a sub-bank edge would pull the M5 straps beside it into the
+# block.
 set design_block [ord::get_db_block]
 set core_y0 [ord::dbu_to_microns [[$design_block getCoreArea] yMin]]
 set spine_y0 [ord::dbu_to_microns [[[$design_block findInst u_subbank1] getBBox] yMax]]
@@ -79,12 +82,12 @@ foreach pair $m8_pairs {
 }
 
 # M8 over the sub-bank rows
-# The sub-bank's own IR run holds its M5 straps ideal, so their drop between
-# the top's stacks and the sub-bank's loads falls to the top. Under the check
-# macros a strap takes 0.4 mA at every 0.7 um over 11.5 um, which needs a
-# stack every 2.7 um per rail. Narrow straps of alternating rails therefore
-# cover the whole length of the sub-bank's straps, the outermost within
-# 0.8 um of either end, so that no end hangs from one side.
+# narrow straps of alternating rails cover the whole length of the
+# sub-bank's straps, the outermost within 0.8 um of either end, so that no
+# end is fed from one side only. The sub-bank's IR run holds its M5 straps
+# ideal, which leaves their drop between the top's stacks and the sub-bank's
+# loads to the top. Under the check macros a strap takes 0.4 mA at every
+# 0.7 um over 11.5 um, which needs a stack every 2.7 um per rail.
 set subbank_master [[ord::get_db] findMaster subbank]
 set pin_y0 Inf
 set pin_y1 -Inf
@@ -102,8 +105,8 @@ foreach mterm [$subbank_master getMTerms] {
 set strap_step [expr {$subbank_strap_width + $subbank_strap_spacing}]
 set row_pairs [expr {int((($pin_y1 - $pin_y0 - $subbank_strap_width) / $strap_step + 1) / 2)}]
 set row_span [expr {(2 * $row_pairs - 1) * $strap_step + $subbank_strap_width}]
-# the north row is mirrored, so it starts with VDD to keep VSS at the outer
-# end of both rows and give every sub-bank the same feeds
+# the mirrored north row starts with VDD to keep VSS at the outer end of
+# both rows and give each sub-bank the same feeds
 foreach inst_name {u_subbank1 u_subbank4} {
   set inst [$design_block findInst $inst_name]
   set box [$inst getBBox]
@@ -130,10 +133,11 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -spacing $mesh_stra
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
 
-# via stacks through M6 and M7: pdngen's default arrays break the V6 cut
-# spacing there, and the M8 to M9 arrays the wire rules, so both get a pitch.
-# A stack takes at most seven rows of cuts, since full-height M6 and M7 pads
-# under a 1.6 um M8 strap broke the wide-metal width and V7 enclosure rules.
+# via stacks
+# both stack types get a cut pitch, because pdngen's default arrays break the
+# V6 cut spacing in M6 and M7 and the wire rules from M8 to M9. A stack
+# takes at most seven rows of cuts, because full-height M6 and M7 pads under
+# a 1.6 um M8 strap broke the wide-metal width and V7 enclosure rules.
 add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch {0.078 0.078} -max_rows $stack_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -9,15 +9,16 @@ set south_band 10.0
 set min_spine 45.0
 set utilization_target {}
 
-# rows stay out of the channels and edge strips, which are too short for taps
+# halos keep rows out of the channels and edge strips, which are too short
+# for taps
 set macro_halo_x 6.0
 set macro_halo_y 1.0
 
-# repair on the global route's parasitics (flow/lib/groute.tcl)
+# repair at global route
 set groute_repair 1
 
-# wire estimates, per um (kohm, fF): the larger of the platform's value and
-# the fit to sign-off's extraction of the routed top, layer by layer
+# wire estimates per um (kohm, fF), layer by layer the larger of the
+# platform's value and the fit to sign-off's extraction of the routed top
 set layer_rc {
   M2 4.62311E-02 1.918E-01
   M3 3.63251E-02 1.53955E-01
@@ -40,9 +41,9 @@ set crossing_receiver BUFx4f_ASAP7_75t_L
 set mesh_pin_layer M6
 
 # mesh station
-# Four segments a side, each driven by a BUFx12f, and the flops 12 um from
-# the centre toward their input edge. On M2 alone both sides then keep
-# about 10 ps at SS, and on M4 or M6 far more (runs/crossing_delay.tcl).
+# with four segments a side, each driven by a BUFx12f, and the flops 12 um
+# from the centre toward their input edge, both sides keep about 10 ps at SS
+# on M2 alone and far more on M4 or M6 (runs/crossing_delay.tcl)
 set mesh_segments 4
 set mesh_offset 12.0
 set mesh_repeater BUFx12f_ASAP7_75t_L
@@ -75,7 +76,7 @@ set stack_max_rows 7
 # constraints by mode
 set sdc_modes {func shift}
 
-# scan chains of the top's own registers
+# top register scan chains
 set scan_chains 4
 
 # views of hardened children
@@ -83,8 +84,8 @@ set block_lefs [list $build_root/subbank/subbank.lef]
 set block_libs [dict create ss [glob -nocomplain $build_root/subbank/subbank_ss.lib] \
   ff [glob -nocomplain $build_root/subbank/subbank_ff.lib]]
 
-# the mean clock latency of the registers at the sub-bank's pins, which the
-# top's tree allows for (flow/lib/port_latency.tcl)
+# mean clock latency of the sub-bank's port registers, which the top's tree
+# allows for (flow/lib/port_latency.tcl)
 set block_port_latency $build_root/subbank/port_latency_ss.tcl
 
 # placement
@@ -92,16 +93,18 @@ set place_density 0.60
 set write_abstract 0
 
 # global route options
-# the worst tenth of the nets by slack go on the layers of least resistance:
-# without it the mesh link's 120 um segments between repeaters ran on M2
+# the worst tenth of the nets by slack go on the layers of least resistance,
+# because without it the mesh link's 120 um segments between repeaters ran
+# on M2
 set groute_options {-critical_nets_percentage 10 -resistance_aware}
 
 # global route capacity kept per layer
-# M6 and M7 keep less, since over the sub-banks they hold no cell pins, and
-# they carry the mesh link and the south crossing
+# M6 and M7 keep less because they hold no cell pins over the sub-banks and
+# carry the mesh link and the south crossing
 set routing_adjustments {M2-M5 0.25 M6-M7 0.10}
 
-# the first two iterations take most of the time (86 minutes at 8 threads)
-# and the later ones under two minutes each, but 12 left 14 markers in the
-# spine's centre, so the router stops after 24
+# detailed route options
+# the router stops after 24 iterations because 12 left 14 markers in the
+# spine's centre in run pdb3. The first two iterations take most of the time
+# (86 minutes at 8 threads) and the later ones under two minutes each.
 set detailed_route_options {-droute_end_iter 24}
