@@ -1,18 +1,19 @@
 # tree buffers
-# leaf clusters stay small and close, so that a leaf's slew at the flops' clock
-# pins stays under the 60 ps that sign-off allows at the typical corner
+# leaf clusters are small and close to keep a leaf's slew at the flops' clock
+# pins under the 60 ps that sign-off allows at the typical corner
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 16
 set clock_cluster_diameter 30
 
+# tree options
 # tree buffers stay where the tree builder puts them and are legalized
 # afterwards. The builder treats the bounding box of each group of abutting
-# macros and hard blockages as one obstruction, and the group of the left
-# stack's way B column, the right stack's way A column, the check macros and
-# the band blockage has its box over the open area above the right stack. The
-# builder moved buffers out of that box onto its edge, up to 90 um from the
-# registers they drive.
+# macros and hard blockages as one obstruction, and the box of the group
+# formed by the left stack's way B column, the right stack's way A column,
+# the check macros and the band blockage covers the open area above the
+# right stack. In run s6 the builder moved buffers out of that box onto its
+# edge, up to 90 um from the registers they drive.
 set clock_tree_options {-no_obstruction_aware}
 
 # repair margins over sign-off's extraction
@@ -58,12 +59,13 @@ proc place_at_centroid {inst pins} {
   place_region_root $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count
 }
 
-# a channel's root and gate stand at the channel's mouth
-# the macros block M1 to M4, so a wire from among the stacks into a channel
-# runs up to the band and back down it. With the root at the channel's
-# centroid, the net above it took 330 ps on the global route's parasitics
-# against about 40 ps on placement's. At the mouth, that net stays in the
-# band and the channel's own tree runs down the channel.
+# channel roots at the mouth
+# a channel's root and gate stand at its mouth, where the net above them
+# stays in the band and the channel's tree runs down the channel. The macros
+# block M1 to M4, so a wire from among the stacks into a channel runs up to
+# the band and back down it. With the root at the channel's centroid, the net
+# above it took 330 ps on the global route's parasitics against about 40 ps
+# on placement's.
 proc place_region_root {inst x y count} {
   set region [clock_region_at $x $y]
   if {[string match *_channel $region]} {
@@ -77,11 +79,11 @@ proc place_region_root {inst x y count} {
 }
 
 # clock gates, one per region
-# the gated line register lies in both channels and partly in the bands.
-# From one gate in the middle, the tree builder drove the east channel's
-# leaves from buffers in the west channel, over up to 95 um of leaf wire. A
-# gate keeps the region that holds most of its registers, and each other
-# region gets a copy on the same clock, enable and test enable.
+# a gate keeps the region that holds most of its registers, and each other
+# region gets a copy on the same clock, enable and test enable. The gated
+# line register lies in both channels and partly in the bands, and from one
+# gate in the middle the tree builder drove the east channel's leaves from
+# buffers in the west channel, over up to 95 um of leaf wire.
 proc split_clock_gates {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -124,7 +126,7 @@ proc split_clock_gates {} {
 # ungated registers, one root buffer per region
 # one tree over both sides spread the registers' arrivals over 71 ps at FF,
 # and one tree a side over 55 ps, because branch points fell on the macros
-# between the regions and a band's leaves hung up to 65 um from their branch
+# between the regions and a band's leaves lay up to 65 um from their branch
 # buffer in the channel below
 proc split_register_tree {} {
   set block [ord::get_db_block]
@@ -151,18 +153,19 @@ proc split_register_tree {} {
 }
 
 # SRAM clock pins
-# the tree builder puts macros on a tree of their own, balanced against the
-# registers only coarsely, so the SRAMs' clock pins are taken off the net
-# before the tree is built and each gets a leaf buffer of its own after,
-# beside the register leaf nearest it
+# the SRAM clock pins are taken off the net before the tree is built, and
+# each gets a separate leaf buffer afterwards beside the nearest register
+# leaf, because the tree builder puts macros on a separate tree that is
+# balanced against the registers only coarsely
 proc clock_off_tree {} {
   find_clock_regions
   split_clock_gates
   split_register_tree
   detailed_placement
 
-  # the tree builder moves a clock gate to the centre of its registers,
-  # which put the channels' gates back among the stacks
+  # the clock gates are held firm because the tree builder moves a gate to
+  # the centre of its registers, which put the channels' gates back among
+  # the stacks
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       $inst setPlacementStatus FIRM
@@ -179,8 +182,8 @@ proc clock_off_tree {} {
   puts "clock: [llength $::macro_clock_pins] macro clock pins held off the tree"
 }
 
-# whether a buffer hangs on the clock port through buffers alone, so that
-# the SRAMs stay off the clock gates' branches
+# whether a buffer reaches the clock port through buffers alone, to keep the
+# SRAMs off the clock gates' branches
 proc clock_port_behind {inst} {
   while {1} {
     set net [[$inst findITerm A] getNet]
@@ -200,7 +203,7 @@ proc clock_port_behind {inst} {
   }
 }
 
-# register leaves: tree buffers that drive flops' clock pins
+# register leaves, the tree buffers that drive flop clock pins
 proc clock_on_tree {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -231,10 +234,10 @@ proc clock_on_tree {} {
   }
 
   # registers on a branch
-  # the tree builder gives a cluster of one register no leaf buffer, so that
-  # register hangs on a branch net among the leaf buffers, one stage ahead of
-  # the others (23 ps early at FF). It moves to the nearest leaf below that
-  # branch.
+  # a register on a branch net moves to the nearest leaf below that branch.
+  # The tree builder gives a cluster of one register no leaf buffer, which
+  # leaves that register on a branch net among the leaf buffers, one stage
+  # ahead of the others (23 ps early at FF in run s3).
   dict for {inst entry} $tree {
     lassign $entry net buffers flops
     if {![llength $buffers]} continue
@@ -270,10 +273,11 @@ proc clock_on_tree {} {
     error "clock: the tree has no register leaves"
   }
 
-  # a leaf per SRAM, fed from the parent of the nearest register leaf
-  # an SRAM clock pin loads 25 fF. Joined to register leaves, three macros
-  # shared one leaf and the check macros' clock came up to 47 ps after the
-  # registers' mean arrival at FF.
+  # a leaf per SRAM
+  # each SRAM gets a leaf fed from the parent of the nearest register leaf,
+  # because an SRAM clock pin loads 25 fF. Joined to register leaves, three
+  # macros shared one leaf and the check macros' clock came up to 47 ps after
+  # the registers' mean arrival at FF in run s6.
   set leaf_master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
   set index 0
   foreach pin $::macro_clock_pins {

@@ -34,27 +34,30 @@ set way_orient(a) MY
 set way_orient(b) R0
 
 # vertical gap between stacked macros
-# each macro's rd_out[0] pin lies 48 nm above its bottom edge, and the M4
-# obstruction of a macro abutting from below then sits inside the 72 nm that
-# M4 keeps from wide metal, so the router left a spacing marker at every such
-# pin. Two M4 pitches clear the rule and keep the pins on their tracks.
+# two M4 pitches clear the wide-metal spacing and keep the pins on their
+# tracks. Each macro's rd_out[0] pin lies 48 nm above its bottom edge, and
+# without a gap the M4 obstruction of a macro abutting from below sits
+# inside the 72 nm that M4 keeps from wide metal, so the router left a
+# spacing marker at each such pin.
 set macro_gap 0.096
 set row_pitch [expr {$data_height + $macro_gap}]
 
-# pairs counted from the bottom row; the left stack fills the height under
-# the port band, the right stack stands on the core's bottom edge
+# pair slots counted from the bottom row, the left stack filling the height
+# under the port band and the right stack standing on the core's bottom edge
 set data_slot(0) {left 0}
 set data_slot(1) {left 1}
 set data_slot(2) {left 2}
 set data_slot(3) {right 1}
 set data_slot(4) {right 0}
 
-# check macros on pair 3, facing across the right channel, macro 0 on top
-# for its way to the left channel over the band. Above them the right
-# stack's top row stays open to the band, where the right side's correctors
-# and the beat merge sit with room to route: with pair 3 in that row, the
-# right channel's mouth carried the write bus, both right chunks, the shift
-# to chunk 2 and the merged left chunks, more than its vertical tracks.
+# check macros
+# the check macros sit on pair 3, facing across the right channel, with
+# macro 0 on top for its way to the left channel over the band. Above them
+# the right stack's top row stays open to the band, where the right side's
+# correctors and the beat merge sit with room to route. With pair 3 in that
+# row, the right channel's mouth carried the write bus, both right chunks,
+# the shift to chunk 2 and the merged left chunks, more than its vertical
+# tracks.
 set check_y(1) [expr {$core_y0 + 2 * $row_pitch}]
 set check_y(0) [expr {$check_y(1) + $check_height + $macro_gap}]
 set check_x(a) [expr {$stack_x(right,a) + $data_width - $check_width}]
@@ -89,7 +92,7 @@ insert_taps
 # each write data, address and write enable bit feeds subarrays in both
 # channels, which meet only through the port band. A buffer per stack, fixed
 # in the band over its channel's mouth, keeps one net from serving both
-# channels from inside one of them; left to the placer, such nets crossed
+# channels from inside one of them. Left to the placer, such nets crossed
 # the back-to-back macros between the channels.
 set stack_of {}
 foreach inst [$design_block getInsts] {
@@ -116,7 +119,7 @@ foreach net [$design_block getNets] {
 }
 puts "split $split buses between the stacks"
 
-# the stack buffers in the rows over each mouth, every other free slot
+# stack buffers in the rows over each mouth, on alternate free slots
 set site_width 0.054
 set row_height 0.27
 set mouth_y(left) [expr {$core_y0 + 2 * $row_pitch + $data_height + $macro_halo_y}]
@@ -209,9 +212,10 @@ proc pin_positions {start count} {
   return $positions
 }
 
-# port edge, west to east: controls, then write data and beat data bit by
-# bit around the clock at the centre, so that each bit's write register and
-# beat register sit over the back-to-back macros between the two channels,
+# port edge pin order
+# from west to east the controls come first, then write data and beat data
+# bit by bit around the clock at the centre, so that each bit's write and
+# beat registers sit over the back-to-back macros between the two channels
 # and each bus splits in the band rather than in one channel
 set pin_names {}
 foreach pattern {scan_in* scan_en rst_n repair_a_* repair_b_* p0_valid p0_set* p0_way p0_chunk* p0_id*

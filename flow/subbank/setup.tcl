@@ -1,12 +1,12 @@
 set design_top subbank
 
-# outline: two stacks of 33.25 um subarrays and 33 um channels wide, and
-# tall enough for 53% utilization at the floorplan
+# the outline is two stacks of 33.25 um subarrays and 33 um channels wide,
+# and tall enough for 53% utilization at the floorplan
 set die_width 201.16
 set die_height 179.28
 set core_margin_x 1.08
-# 2.16 um is whole rows and whole M4 tracks, so that macros flush with the
-# core's bottom edge have their pins on track
+# 2.16 um is whole rows and whole M4 tracks, which keeps the pins of macros
+# flush with the core's bottom edge on track
 set core_margin_y 2.16
 set utilization_target 0.53
 set right_channel 33.0
@@ -15,12 +15,11 @@ set right_channel 33.0
 set macro_halo_x 2.0
 set macro_halo_y 2.0
 
-# repair on the global route's parasitics, then a second global route from
-# scratch
+# repair at global route, then a second global route from scratch
 set groute_repair 1
 
-# wire estimates, per um (kohm, fF): the larger of the platform's value and
-# the fit to sign-off's extraction of the routed sub-bank, layer by layer
+# wire estimates per um (kohm, fF), layer by layer the larger of the
+# platform's value and the fit to sign-off's extraction of the routed sub-bank
 set layer_rc {
   M2 4.62311E-02 1.976E-01
   M3 3.63251E-02 1.854E-01
@@ -47,14 +46,15 @@ set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 2.7
 
-# extra strap pairs, as centre offsets from the core's left edge, on a
-# quarter pitch halfway between the regular pairs
-# a macro draws its current along its M4 pins, and the 14.6 um wide check
-# macros cross only two straps of each net at the regular pitch, so their
-# current ran up to 2.7 um along a 96 nm pin to the nearest via. A row that
-# ends at a macro's halo is fed from one side only, up to a full pitch from its
-# end. Both get a pair on every slot of the quarter pitch: over the check
-# macros, and at the first slot inside every such row end.
+# extra strap pairs
+# offsets are pair centres from the core's left edge, on a quarter pitch
+# halfway between the regular pairs. A macro draws its current along its M4
+# pins, and the 14.6 um wide check macros cross only two straps of each net
+# at the regular pitch, which made their current run up to 2.7 um along a
+# 96 nm pin to the nearest via. A row that ends at a macro's halo is fed from
+# one side only, up to a full pitch from its end. Both get a pair on each
+# quarter-pitch slot over the check macros and at the first slot inside each
+# such row end.
 proc extra_strap_offsets {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -101,9 +101,10 @@ set sdc_modes {func shift}
 
 # scan chains
 set scan_chains 4
-# the registers stand in two vertical channels: chains snake along columns,
-# since snaking along rows crossed the middle SRAM column on every strip
-# (73 um hops from a flop's QN, where the worst slews at SS were, 0.99 ns)
+# chains snake along columns because the registers stand in two vertical
+# channels, and snaking along rows crossed the middle SRAM column on each
+# strip with 73 um hops from a flop's QN, where the worst slews at SS were
+# (0.99 ns)
 set scan_snake columns
 
 # views of hardened children
@@ -111,8 +112,9 @@ set block_lefs {}
 set block_libs {ss {} ff {}}
 
 # placement
-# the cells spread over most of the channels, the port band and the open top
-# row, since at 0.6 they packed the channels and left the mouths short of tracks
+# the low density spreads the cells over most of the channels, the port band
+# and the open top row, because at 0.6 they packed the channels and left the
+# mouths short of tracks
 set place_density 0.40
 set write_abstract 1
 
