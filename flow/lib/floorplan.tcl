@@ -3,11 +3,7 @@ load_netlist
 
 # scan flops are swapped in ahead of the floorplan so that its utilization
 # counts them
-if {[file exists flow/lib/scan_replace.tcl]} {
-  source flow/lib/scan_replace.tcl
-} else {
-  puts "WARNING: flow/lib/scan_replace.tcl not found, flops stay unscanned"
-}
+source flow/lib/scan_replace.tcl
 
 source flow/$block_name/floorplan.tcl
 

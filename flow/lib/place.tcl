@@ -23,11 +23,7 @@ set_dont_use [get_lib_cells $dont_use_cells]
 set_case_analysis 0 [get_ports scan_en]
 
 # scan chains by location
-if {[file exists flow/lib/scan_stitch.tcl]} {
-  source flow/lib/scan_stitch.tcl
-} else {
-  puts "WARNING: flow/lib/scan_stitch.tcl not found, chains stay unstitched"
-}
+source flow/lib/scan_stitch.tcl
 
 # supplies of repair buffers
 global_connect
