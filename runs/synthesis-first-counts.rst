@@ -38,7 +38,7 @@ macros and the clock gate included.
 The specification plans about 24,000 cells a sub-bank. Four correctors come
 nearest, so ``CORRECTORS`` stays at its default of 4. Placement then adds port
 and repair buffers, which took the sub-bank to 21,158 cells (record "Sub-bank
-and top placement"). The bank totals about 138,000 placed cells against the
+and top placement"). The bank totals about 137,000 placed cells against the
 plan's 158,000, with the top counted at synthesis.
 
 The locked limits give planned sizes of 48,000 cells for the sub-bank and
