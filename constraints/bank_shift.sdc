@@ -17,6 +17,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x*]
 
 # test mode
+# shift mode times the chains, so scan_en is held high
 set_case_analysis 1 [get_ports scan_en]
 
 # the tester holds both reset pins inactive while shifting to keep the logic

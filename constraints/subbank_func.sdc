@@ -12,6 +12,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x*]
 
 # test mode
+# scan_en is 1 only while shifting, so functional timing holds it low
 set_case_analysis 0 [get_ports scan_en]
 
 # drive and load
