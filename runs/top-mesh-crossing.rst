@@ -435,3 +435,52 @@ windows) are gone. The cells item fails because the grid stage's cells are
 not yet placed, so this is no DRC result for the top as a whole, and the
 mesh chain's routing rule and the top's signal wires on M6 and M7 are not
 in it.
+
+Run t6's detailed route
+-----------------------
+
+The route stage ran on t6's global route at 7 threads beside the sub-bank's
+runs, and was stopped after 85 min, 30% into its first pass. Its progress
+lines against those of the release run's top (``flow/lib/route.tcl`` in
+both)::
+
+  t6:       Completing 10% with 41 violations.    elapsed time = 00:11:11
+            Completing 20% with 5890 violations.  elapsed time = 00:31:16
+            Completing 30% with 5966 violations.  elapsed time = 00:54:24
+  release:  Completing 10% with 85 violations.    elapsed time = 00:00:59
+            Completing 30% with 3896 violations.  elapsed time = 00:04:37
+            Completing 100% with 12014 violations. elapsed time = 00:25:54
+
+The first pass ran about twelve times slower. Its global route had used
+13.0% of the resources, with no overflow, so the router was not short of
+tracks. The grid of ``c173735`` has many more via stacks. A count of the
+special vias in both grid-stage databases gives, per rail:
+
+.. list-table:: Via stacks per rail at the grid stage
+   :header-rows: 1
+
+   * - Cut layer
+     - Release run
+     - t6
+   * - M5 to M6
+     - 2,242
+     - 15,694
+   * - M6 to M7
+     - 2,242
+     - 15,694
+   * - M7 to M8
+     - 2,242
+     - 15,694
+   * - M8 to M9
+     - 570
+     - 3,990
+
+Seven times as many stacks stand over the sub-bank rows, one every 2.72 um
+per rail along every M5 strap. They are the likely cause, but the run does
+not separate them from the ``mesh_chain`` routing rule or from the south
+crossing, which t6 also added. At this rate the first pass alone would
+have taken about three hours, so t6 has no routed figures. Before the
+next top run, the stacks should be thinned where the sub-bank's M5 straps
+carry spread loads, and kept at the 2.72 um step only on the straps under
+the check macros, which need them. The first pass's speed should then be
+read in its first 10%.
