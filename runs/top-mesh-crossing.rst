@@ -476,11 +476,18 @@ special vias in both grid-stage databases gives, per rail:
      - 3,990
 
 Seven times as many stacks stand over the sub-bank rows, one every 2.72 um
-per rail along every M5 strap. They are the likely cause, but the run does
-not separate them from the ``mesh_chain`` routing rule or from the south
-crossing, which t6 also added. At this rate the first pass alone would
-have taken about three hours, so t6 has no routed figures. Before the
-next top run, the stacks should be thinned where the sub-bank's M5 straps
-carry spread loads, and kept at the 2.72 um step only on the straps under
-the check macros, which need them. The first pass's speed should then be
-read in its first 10%.
+per rail along every M5 strap. To test them as the cause, a scratch
+session loaded t6's global route, destroyed the 85,248 special vias from
+M5 to M8 that lie over the six sub-banks, placed the fill and ran one pass
+of the detailed route at 7 threads::
+
+  removed 85248 stack vias over the sub-banks
+  Completing 10% with 41 violations.    elapsed time = 00:10:37
+
+The first 10% took as long as with the stacks, so they are not the cause.
+That part of the pass covers the south edge first, where t6 places one
+buffer at each of the 932 crossing pins in a 10 um band and takes each of
+their nets straight up to M7, which the release run did not do. That band
+is the next suspect, and the mesh chain's routing rule is the other change
+of t6 that the test leaves open. At this rate the first pass alone would
+have taken about three hours, so t6 has no routed figures.
