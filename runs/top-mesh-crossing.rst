@@ -485,9 +485,9 @@ of the detailed route at 7 threads::
   Completing 10% with 41 violations.    elapsed time = 00:10:37
 
 The first 10% took as long as with the stacks, so they are not the cause.
-That part of the pass covers the south edge first, where t6 places one
+The progress lines do not say which region held the slow workers. Two other
+changes of t6 remain as suspects: the south crossing, which places one
 buffer at each of the 932 crossing pins in a 10 um band and takes each of
-their nets straight up to M7, which the release run did not do. That band
-is the next suspect, and the mesh chain's routing rule is the other change
-of t6 that the test leaves open. At this rate the first pass alone would
+their nets straight up to M7, and the mesh chain's routing rule.
+At this rate the first pass alone would
 have taken about three hours, so t6 has no routed figures.
