@@ -491,3 +491,40 @@ buffer at each of the 932 crossing pins in a 10 um band and takes each of
 their nets straight up to M7, and the mesh chain's routing rule.
 At this rate the first pass alone would
 have taken about three hours, so t6 has no routed figures.
+
+A second scratch session cleared the routing rules of t6's global route
+instead, with the stacks in place, and ran the same pass. It cleared 5,813
+rules, the ``mesh_chain`` rule on 5,760 nets and the tree's rules on 53
+clock nets, which the release run's top also had:
+
+.. list-table:: First pass of the top's detailed route, 7 threads (8 for the release run)
+   :header-rows: 1
+
+   * - Progress
+     - Release run
+     - t6
+     - t6 without the via stacks
+     - t6 without routing rules
+   * - 10%
+     - 0 min 59 s
+     - 11 min 11 s
+     - 10 min 37 s
+     - 2 min 26 s
+   * - 20%
+     - 3 min 53 s
+     - 31 min 16 s
+     - not reached
+     - 8 min 55 s
+   * - 30%
+     - 4 min 37 s
+     - 54 min 24 s
+     - not reached
+     - 10 min 1 s
+
+The ``mesh_chain`` rule repeats the kit's widths and spacings and serves
+only to steer the global router's layer assignment, so it has no use once
+the guides exist. ``flow/lib/route.tcl`` now clears the rules that a block
+lists in ``detailed_route_cleared_rules`` (``mesh_chain`` for the top)
+before the detailed route. The pass without rules still ran about twice as
+slow as the release run's, so the south crossing may cost time too. No top
+has been routed with the change yet.

@@ -108,3 +108,9 @@ set routing_adjustments {M2-M5 0.25 M6-M7 0.10}
 # spine's centre in run pdb3. The first two iterations take most of the time
 # (86 minutes at 8 threads) and the later ones under two minutes each.
 set detailed_route_options {-droute_end_iter 24}
+
+# routing rules cleared ahead of the detailed route
+# the mesh chain's rule repeats the kit's widths and spacings and only steers
+# the global router's layers. Kept on its 5,760 nets, it made the detailed
+# router's first pass about five times slower in run t6.
+set detailed_route_cleared_rules {mesh_chain}

@@ -1,6 +1,14 @@
 source flow/lib/setup.tcl
 load_database 5_groute
 
+# routing rules that served the global route only
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] in $detailed_route_cleared_rules} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # fill goes in ahead of routing so that the router sees the decap rails
 place_fill
 

@@ -131,3 +131,4 @@ set routing_adjustments {M2 0.15 M3 0.05 M4 0.15 M5 0.05}
 # the router's last iterations worked 40 minutes on the final ten markers
 # between abutting macro pins, which the ECO stage's reroute meets again
 set detailed_route_options {-droute_end_iter 30}
+set detailed_route_cleared_rules {}
