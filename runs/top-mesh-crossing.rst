@@ -497,7 +497,7 @@ instead, with the stacks in place, and ran the same pass. It cleared 5,813
 rules, the ``mesh_chain`` rule on 5,760 nets and the tree's rules on 53
 clock nets, which the release run's top also had:
 
-.. list-table:: First pass of the top's detailed route, 7 threads (8 for the release run)
+.. list-table:: First pass of the top's detailed route, 7 threads (12 for the release run)
    :header-rows: 1
 
    * - Progress
@@ -526,5 +526,6 @@ only to steer the global router's layer assignment, so it has no use once
 the guides exist. ``flow/lib/route.tcl`` now clears the rules that a block
 lists in ``detailed_route_cleared_rules`` (``mesh_chain`` for the top)
 before the detailed route. The pass without rules still ran about twice as
-slow as the release run's, so the south crossing may cost time too. No top
+slow as the release run's, which had 12 threads, so part of the rest may
+be the thread count and part the south crossing. No top
 has been routed with the change yet.
