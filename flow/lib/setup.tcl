@@ -61,7 +61,8 @@ proc apply_settings {} {
   # each block sets its values where the platform's read below sign-off's
   # extraction (run record "Parasitic estimates against sign-off's
   # extraction", section "Applied in the flow"). Clock nets are estimated on
-  # M5, at 19 ohm/um against the platform's 51 for clocks.
+  # M5 at the block's M5 value (20.1 ohm/um for the top, 20.9 for the
+  # sub-bank) against the platform's 51 for clocks.
   source $::platform_dir/setRC.tcl
   foreach {layer resistance capacitance} $::layer_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
