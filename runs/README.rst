@@ -494,17 +494,57 @@ macros.
    * - s13 detailed route
      - efbd130
      - subbank
-     - detailed route, not finished (112 markers after 21 of 30 iterations)
+     - detailed route, stopped after 23 of 30 iterations (110 markers)
      - not read
      - not read
      - not read
      - 0
-     - 112 (in progress)
+     - 110
      - not read
    * - t6 detailed route
      - 4c5b83d
      - bank
      - detailed route, stopped in its first pass after 50 min for lack of session time
+     - not read
+     - not read
+     - not read
+     - 0
+     - not reached
+     - not read
+   * - release capacity at global route (s14)
+     - 05d375d
+     - subbank
+     - global route, stopped in setup repair
+     - -942.7
+     - -25,762
+     - -36.7 (first route)
+     - 0
+     - not run
+     - not read
+   * - horizontal capacity at global route (s16)
+     - ea02e53
+     - subbank
+     - global route, stopped in setup repair
+     - -1,761.9
+     - -3,482
+     - -28.6 (first route)
+     - 0
+     - not run
+     - not read
+   * - scan chain ends of c92b80e (s15)
+     - ea02e53
+     - subbank
+     - global route
+     - -72.7
+     - -145
+     - +2.8
+     - 0
+     - not run
+     - not read
+   * - t6's detailed route again (t6, second attempt)
+     - 4c5b83d
+     - bank
+     - detailed route, stopped at 30% of its first pass after 85 min
      - not read
      - not read
      - not read
@@ -532,3 +572,4 @@ Records
 - `The top's own IR drop with the sub-banks' current at their vias <top-ir-spread.rst>`_
 - `Sub-bank clock skew after the clock tree <subbank-clock-skew.rst>`_
 - `Sub-bank read path: register copies and the corrector split <subbank-read-path.rst>`_
+- `Sub-bank routing capacity and the detailed route <subbank-route-capacity.rst>`_
