@@ -11,10 +11,12 @@ set access_nets {}
 if {[file exists $access_list]} {
   set channel [open $access_list]
   foreach line [split [read $channel] "\n"] {
-    set pin [string map {\\ {}} [string trim $line]]
+    set pin [string trim $line]
     if {$pin eq ""} continue
     set split [string last / $pin]
-    set inst [$design_block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$design_block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$design_block findInst [string map {\\ {}} $inst_name]] }
     if {$inst eq "NULL"} { error "eco_route: no instance for $pin" }
     set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_route: no net at $pin" }
