@@ -259,8 +259,9 @@ foreach direction {east west} {
 # The chain's nets carry a rule that repeats the kit's widths and spacings,
 # because the global router assigns each net with a rule and a negative
 # slack to the layers of least resistance, where of the other nets it takes
-# only the worst 15 percent. Without the rule 93% of the inner input
-# segments ran on M2.
+# only the worst 10 percent (groute_options in setup.tcl). Without the rule
+# 93% of the inner input segments ran on M2. The route stage clears the rule
+# again before the detailed route.
 create_ndr -name mesh_chain \
   -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
   -spacing {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032}
