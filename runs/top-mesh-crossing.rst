@@ -527,5 +527,11 @@ the guides exist. ``flow/lib/route.tcl`` now clears the rules that a block
 lists in ``detailed_route_cleared_rules`` (``mesh_chain`` for the top)
 before the detailed route. The pass without rules still ran about twice as
 slow as the release run's, which had 12 threads, so part of the rest may
-be the thread count and part the south crossing. No top
-has been routed with the change yet.
+be the thread count and part the south crossing.
+
+Run t7 routed t6's global route again with that change (flow of
+``b65f2a7``, 7 threads, beside the sub-bank's route at 8). Its first pass
+took 55 min 12 s and left 18,057 markers, where the release run's top left
+14,505 after 25 min 54 s at 12 threads. The second pass had reached 80%
+with 10,739 markers after 51 min when the run was stopped for lack of time,
+so the top still has no routed figures on this floorplan.
