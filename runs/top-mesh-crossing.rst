@@ -530,7 +530,7 @@ slow as the release run's, which had 12 threads, so part of the rest may
 be the thread count and part the south crossing.
 
 Run t7 routed t6's global route again with that change (flow of
-``b65f2a7``, 7 threads, beside the sub-bank's route at 8). Its first pass
+``3f2a044``, 7 threads, beside the sub-bank's route at 8). Its first pass
 took 55 min 12 s and left 18,057 markers, where the release run's top left
 14,505 after 25 min 54 s at 12 threads. The second pass had reached 80%
 with 10,739 markers after 51 min when the run was stopped for lack of time,
