@@ -92,3 +92,54 @@ buffers, and the second route from scratch read::
 The worst path is the one of s13, from corrector 1's syndrome into
 ``beat_data[91]``, with 164.5 ps on one wire between repair buffers
 (``wire8612`` to ``wire6411``), where s13 had 351 ps.
+
+Its detailed route first ran with the committed 30 iterations and was
+restarted in its second pass to end after 10, so that the run could reach
+sign-off within the time at hand. The markers followed s13's closely,
+and ``-drc_report_iter_step 2`` wrote them out every second iteration:
+
+.. list-table:: Detailed route markers of s15 (8 threads)
+   :header-rows: 1
+
+   * - Iteration
+     - Markers
+     - Around the top of ``u_check_a0``
+     - Upper left channel
+   * - 0
+     - 14,885
+     - not written
+     - not written
+   * - 2
+     - 4,672
+     - 1,331
+     - 2,178
+   * - 4
+     - 601
+     - 381
+     - 181
+   * - 6
+     - 343
+     - 305
+     - 38
+   * - 8
+     - 307
+     - 290
+     - 17
+
+The left channel's markers clear as the passes go on. Those of the right
+stack do not. By the eighth iteration 155 of the 307 lie in one 2 um
+square at (134, 108) um, the top corner of ``u_check_a0`` on its pin edge,
+and 262 within 20 um of it. The grid there is unusually dense. The extra
+strap pairs of ``extra_strap_offsets`` put VDD M5 straps at x 131.49,
+132.84 and 133.51 um, over the check macro and up to 0.2 um from its pin
+edge (133.82 um), and at 136.89 and 138.91 um, the first slots inside the
+row ends at the macro's halo, where each has a stack of vias down to
+every rail (0.54 um apart). The VSS straps stand 0.19 um to the left of
+each. The macro's control pins (``addr_in[5:0]``, ``we_in``, ``ce_in`` and
+``clk``) lie in the last 1.3 um of its pin edge, between y 106.61 and
+107.93 um, so the macro's address, enable and clock nets all end at that
+corner. The nets from the check macros' pins and those of the channel turn
+up into the open area above the stack through that corner. The next sub-bank
+run should keep the extra straps off the last 1.5 um of a macro's pin edge
+and off the halo's first slot, and check the check macros' IR drop without
+them.
