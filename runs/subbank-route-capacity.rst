@@ -94,8 +94,8 @@ The worst path is the one of s13, from corrector 1's syndrome into
 (``wire8612`` to ``wire6411``), where s13 had 351 ps.
 
 Its detailed route first ran with the committed 30 iterations and was
-restarted in its second pass to end after 10, so that the run could reach
-sign-off within the time at hand. The markers followed s13's closely,
+restarted in its second pass to end after 10 (11 passes, 1 h 55 min), so
+that the run could reach sign-off within the time at hand. The markers followed s13's closely,
 and ``-drc_report_iter_step 2`` wrote them out every second iteration:
 
 .. list-table:: Detailed route markers of s15 (8 threads)
@@ -125,6 +125,10 @@ and ``-drc_report_iter_step 2`` wrote them out every second iteration:
      - 307
      - 290
      - 17
+   * - 10 (end)
+     - 246
+     - not written
+     - not written
 
 The left channel's markers clear as the passes go on. Those of the right
 stack do not. By the eighth iteration 155 of the 307 lie in one 2 um
@@ -143,3 +147,17 @@ up into the open area above the stack through that corner. The next sub-bank
 run should keep the extra straps off the last 1.5 um of a macro's pin edge
 and off the halo's first slot, and check the check macros' IR drop without
 them.
+
+On the routed wires (the flow's extraction, read by the ECO stage) s15 is
+far closer to closure than any earlier routed sub-bank::
+
+  before the ECO, on the routed wires
+  wns max -37.91
+  tns max -78.03
+  worst slack min -6.59
+
+with 15 pins over the 320 ps slew limit (worst 477.9 ps). The release run's
+sub-bank read -293.9 ps on 879 endpoints at sign-off. The ECO added 231
+hold buffers and routed 1,540 nets again, 459 of them on the new cells, in
+the sessions of ``flow/lib/eco_route.sh``, with its route ended after 3
+iterations for the same reason.

@@ -14,18 +14,18 @@ edge to the east edge, and the south edge's wires cross `u_subbank1`.
 
 ## Targets and results
 
-The design is **not signed off**. This README describes the checkout at commit `6995154`. Its routed figures come from
-the last routed runs, which are the release run's sub-bank (stages at `3e83700` and `8ca0be4`, sign-off at `417be04`)
-and run `pdb6`'s top (the release run's top through the ECO stage of `da2a3ae`). Figures marked as estimates come from
-an earlier stage of the flow: for the sub-bank's present read path and clock tree, run `s13` at global route (`efbd130`),
-and for the top's present floorplan and grid, run `t6` at global route (`4c5b83d`, on the release run's sub-bank views).
-Every timing figure that includes an SRAM pin rests on the typical-only SRAM view.
+The design is **not signed off**. This README describes the checkout at commit `COMMIT`. Its sign-off figures come from
+the last runs that reached sign-off, which are the release run's sub-bank (stages at `3e83700` and `8ca0be4`, sign-off
+at `417be04`) and run `pdb6`'s top (the release run's top through the ECO stage of `da2a3ae`). For the sub-bank's
+present read path and clock tree, run `s15` (`ea02e53`) gives figures at global route and on its routed wires from the
+flow's own extraction, and for the top's present floorplan and grid, run `t6` (`4c5b83d`, on the release run's
+sub-bank views) gives estimates at global route. Every timing figure that includes an SRAM pin rests on the typical-only SRAM view.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, sub-bank | 889 ps at SS (0.63 V, 100 C), 27 ps setup uncertainty, 5% OCV | -293.9 ps at SS (879 of 8,236 endpoints), -148.9 ps at TT, -65.2 ps at FF. Present read path at global route after repair: -196.2 ps, TNS -0.39 ns (estimate) | release run, `417be04`. `s13`, `efbd130` |
+| Core clock, sub-bank | 889 ps at SS (0.63 V, 100 C), 27 ps setup uncertainty, 5% OCV | -293.9 ps at SS (879 of 8,236 endpoints), -148.9 ps at TT, -65.2 ps at FF. Present read path: -72.7 ps (TNS -0.15 ns) at global route after repair, and -37.9 ps (TNS -0.08 ns) on the routed wires before the ECO, by the flow's extraction | release run, `417be04`. `s15`, `ea02e53` |
 | Core clock, top | as above | -159.3 ps at SS (`mesh_east_in[92]` into its station flop), -61.5 ps at TT, -11.4 ps at FF. Present floorplan at global route: -6.9 ps (`rst_n` into the reset synchronizer), TNS -0.01 ns (estimates) | `pdb6`, `da2a3ae`. `t6`, `4c5b83d` |
-| Hold | no violation at SS and FF, 8 ps uncertainty | sub-bank +30.2 ps at SS, +3.5 ps at FF. Top -23.7 ps at SS, -25.1 ps at FF (89 endpoints, mesh inputs into station flops). At global route: sub-bank -10.6 ps, top +6.1 ps and mesh inputs +34.6 ps (estimates) | release run. `pdb6`. `s13`, `t6` |
+| Hold | no violation at SS and FF, 8 ps uncertainty | sub-bank +30.2 ps at SS, +3.5 ps at FF. Top -23.7 ps at SS, -25.1 ps at FF (89 endpoints, mesh inputs into station flops). Present sub-bank -6.6 ps on the routed wires before its hold ECO (flow's extraction). At global route: top +6.1 ps and mesh inputs +34.6 ps (estimates) | release run. `pdb6`. `s15`, `t6` |
 | AXI4-Lite clock | 562.5 MHz, divided from the core clock and synchronous to it | `axi_clk` registers 2.5 ps early of the core registers' mean at SS, `axi_clk` port register skew 38.2 ps against 88.9 ps | `pdb6`, `da2a3ae` |
 | Scan shift mode | 200 MHz | setup +1,577.7 ps at SS, hold -23.7 ps at SS and -25.1 ps at FF (the same mesh inputs as in func) | `pdb6`, `da2a3ae` |
 | Input budgets | request 356 ps, fill data 400 ps, mesh 490 ps, AXI4-Lite 889 ps | mesh inputs -159.3 ps. Present floorplan at global route: request and fill +50.6 ps, mesh -1.95 ps (estimates) | `pdb6`. `t6`, `4c5b83d` |
@@ -43,7 +43,7 @@ Every timing figure that includes an SRAM pin rests on the typical-only SRAM vie
 | SLVT share | at most 25% of cells | sub-bank 0.00% (1 of 21,500), top 7.51% (1,734 of 23,074) | `targets-check`, `pdb6` |
 | Static IR drop | 3% per rail, 0.5% in the sub-bank and 2.5% in the top | sub-bank 1.04%. Top 10.37% on VDD and 12.12% on VSS, with each sub-bank loaded at one node. The top's own analysis reads 18.99% and 26.14%, and 1.78% and 1.72% on the present grid at the grid stage (estimate) | release run. `pdb6`. Grid stage, `c173735` |
 | DRC and LVS | no class of DRC error beyond a stock block's | sub-bank DRC and LVS pass. Top LVS passes, DRC has 923 M6.W.2 and 100 V7.M7.EN.1 markers at the grid's via stacks. The present grid alone passes sign-off's deck on the same windows (its cells not placed) | release run. `pdb6`. `t6`'s grid stage |
-| Detailed route | no violation | sub-bank 10 M4 spacing markers at abutting macro pins, top none | release run. `pdb6` |
+| Detailed route | no violation | sub-bank 10 M4 spacing markers at abutting macro pins, top none. Present sub-bank: 302 markers after 10 passes, most at the top corner of `u_check_a0`'s pin edge. Present top: not routed (run `t7` stopped in its second pass) | release run. `pdb6`. `s15`, `ea02e53`. `t7`, `3f2a044` |
 | Clock rules | port registers within 44.45 ps of their mean, clock slew at most 60 ps at TT | sub-bank 64.6 ps (1 of 572) and 31 pins over (83.5 ps). Top 53.1 ps (101 of 1,734) and 1 pin over (203.1 ps, reset synchronizer). Present sub-bank tree: registers from 257.7 to 309.8 ps at SS on the global route (estimate) | release run. `pdb6`. `s13`, `efbd130` |
 | Slew and capacitance | 320 ps slew at SS | sub-bank 804 slew misses and 1 capacitance miss, top 155 slew misses | release run. `pdb6` |
 | Flat timing across both levels | no violation | fails in all four sessions: func SS setup -291.6 ps inside the sub-banks and -22.1 ps across the pins, hold -39.7 ps. Func FF hold -21.9 ps (-16.6 ps across the pins). Shift hold -40.6 ps at SS, -24.4 ps at FF | `checks/flat_timing.sh`, `pdb6` |
@@ -56,18 +56,21 @@ Every timing figure that includes an SRAM pin rests on the typical-only SRAM vie
 ## Closed and open
 
 The testbench targets (latency, port rate, correctors, mesh station), the outline, utilization, channels, pin edges,
-routing layers and SLVT share are met, as are LVS of both levels, DRC of the sub-bank, the top's detailed route, the
-four-state simulation and the scan chains. `make views` builds the hand-off views from the routed runs, and the
+routing layers and SLVT share are met, as are, in the release run and `pdb6`, LVS of both levels, DRC of the
+sub-bank and the top's detailed route, and the four-state simulation and the scan chains. `make views` builds the hand-off views from the routed runs, and the
 integration notes and the first-beat latency table are in `doc/`.
 
 Timing, clock skew and slew, IR drop, the top's DRC, flat timing and both sign-off verdicts are open. Each miss stands
-with its figure in `signoff/pending`. Neither level has finished a detailed route since the sub-bank's read path and
-clock tree and the top's floorplan and grid changed. With the channels' clock trees entered at their mouths and the
-beat select chained through the correctors (run `s13`), the sub-bank's global route stage now finishes in 21 minutes
-with zero overflow and -196.2 ps setup after its repair, where run `s8` read -870.7 ps before repair and did not
-finish. Its detailed route was still converging (112 markers after 21 of 30 iterations) when this README was written. The
-top's present floorplan reads -6.9 ps at global route, with the mesh inputs at -1.95 ps and the return outputs at
-+134.5 ps (run `t6`, estimates), and its grid alone passes sign-off's DRC deck. The history and the figures of each
+with its figure in `signoff/pending`. The sub-bank's present read path and clock tree have one routed run, `s15`
+(`ea02e53`): its global route stage finishes in 20 minutes at -72.7 ps, and on the routed wires the flow's extraction
+reads -37.9 ps setup and -6.6 ps hold at SS before the ECO, against -293.9 ps in the release run. Its detailed route
+does not converge: 246 markers remain after 11 passes, most of them at the top corner of `u_check_a0`'s pin edge, where
+the macro's address, enable and clock pins end among extra M5 strap pairs. Keeping more capacity back at global route
+(runs `s14` and `s16`) sent the repair's buffers on detours of up to 1.8 ns. The top's present floorplan reads -6.9 ps
+at global route (run `t6`, estimate). Its detailed route's first pass ran twelve times slower than the release run's,
+about five times because of the mesh chain's routing rule, which the route stage now clears. The first pass then took
+55 minutes (run `t7`), but no top route has finished on this floorplan. The ECO stage now routes only the changed nets and their neighbours, and
+starts again with the nets of any pin that the router reports without access. The history and the figures of each
 run are in [Status of the design](runs/status.rst) and the run records in `runs/`.
 
 ## Build and check
