@@ -1,16 +1,17 @@
 Status of the design
 ====================
 
-The design is not signed off. Its last routed runs are the release run for
-the sub-bank and run ``pdb6`` for the top, and every routed figure on this
-page comes from one of them. Since then the sub-bank's read path and clock
-tree and the top's floorplan and power grid have changed, and neither level
-has been routed with those changes. Since the clock entry of ``b3786e0``
-and the beat select chain of ``efbd130`` the sub-bank's global route stage
-finishes (run ``s13``, 21 min, -196.2 ps after repair), so ``make signoff``
-no longer stops there. The first detailed route of ``s13`` had not finished
-when this page was written, and the top's present floorplan has reached
-global route only (run ``t6``).
+The design is not signed off. Its last runs through sign-off are the
+release run for the sub-bank and run ``pdb6`` for the top, and every
+sign-off figure on this page comes from one of them. Since then the
+sub-bank's read path and clock tree and the top's floorplan and power grid
+have changed. The sub-bank has one routed run with those changes, ``s15``
+(``ea02e53``, record "Sub-bank routing capacity and the detailed route"):
+-37.9 ps setup and -6.6 ps hold at SS on its routed wires by the flow's
+extraction, with 246 detailed route markers left at the top corner of
+``u_check_a0``'s pin edge. The top's present floorplan has reached global
+route only (run ``t6``), and its detailed route (run ``t7``, with the mesh
+chain's routing rule cleared) was stopped in its second pass.
 
 RTL freeze was declared at the RTL of commit ``f6b39fd``, with the bank
 outline of 637.48 x 424.98 um (270,917 um2, 1.500 to 1) that the sub-bank's
