@@ -541,6 +541,16 @@ macros.
      - 0
      - not run
      - not read
+   * - s15 detailed route, ended at 10 iterations
+     - ea02e53
+     - subbank
+     - detailed route (flow's extraction, before the ECO)
+     - -37.9
+     - -78
+     - -6.6
+     - 0
+     - 246
+     - not read
    * - t6's detailed route again (t6, second attempt)
      - 4c5b83d
      - bank
