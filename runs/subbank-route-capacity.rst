@@ -161,3 +161,49 @@ sub-bank read -293.9 ps on 879 endpoints at sign-off. The ECO added 231
 hold buffers and routed 1,540 nets again, 459 of them on the new cells, in
 the sessions of ``flow/lib/eco_route.sh``, with its route ended after 3
 iterations for the same reason.
+
+The ECO's route took 36 min at 8 threads in one session (no pin without
+access), and left 296 markers after its four passes (4,400, 707, 513, 296).
+The finish stage then read -36.8 ps setup and +6.3 ps hold, and the port
+latency of the registers at the sub-bank's pins is 261.6 ps at SS (release
+run 253.2 ps).
+
+Sign-off
+--------
+
+``signoff run signoff/subbank.toml`` ran on s15's finished layout at 8 jobs
+with ``--only`` placement, macros, grid, routing, antenna, power, ir, drc,
+lvs, corners, parasitics, slack, clocks, electrical, exceptions, constrained
+and sdc. The bench, coverage, mutants, gate-level simulation, equivalence,
+crossings and the remaining checks did not run on it:
+
+.. list-table:: Sub-bank sign-off, release run against s15
+   :header-rows: 1
+
+   * - Check
+     - Release run
+     - s15
+   * - slack
+     - -293.9 ps at SS (879 endpoints), -148.9 ps at TT, -65.2 ps at FF
+     - -36.8 ps at SS in func (3 of 8,352 endpoints, -0.074 ns), every other item passes
+   * - clocks
+     - port registers 64.6 ps from the mean, 31 clock pins over 60 ps at TT
+     - pass
+   * - electrical
+     - 804 slew misses, 1 capacitance miss
+     - 17 slew misses at SS, 7 at TT and FF, no capacitance miss
+   * - ir
+     - 1.04%
+     - pass, 0.38% on VDD and 0.37% on VSS
+   * - routing
+     - 10 M4 markers at abutting macro pins
+     - open, the markers of the unfinished route around (136, 110) um
+   * - lvs
+     - pass
+     - 29 shorts at those markers
+
+The slack, clocks, ir and electrical figures hold only with the markers
+left as they are, so they are no sign-off of this layout. They show that
+the read path of ``efbd130``, the clock entry of ``b3786e0`` and the
+check macros' straps close the sub-bank's timing, skew and IR drop to
+within a few picoseconds, once its detailed route converges.

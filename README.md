@@ -23,14 +23,14 @@ sub-bank views) gives estimates at global route. Every timing figure that includ
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, sub-bank | 889 ps at SS (0.63 V, 100 C), 27 ps setup uncertainty, 5% OCV | -293.9 ps at SS (879 of 8,236 endpoints), -148.9 ps at TT, -65.2 ps at FF. Present read path: -72.7 ps (TNS -0.15 ns) at global route after repair, and -37.9 ps (TNS -0.08 ns) on the routed wires before the ECO, by the flow's extraction | release run, `417be04`. `s15`, `ea02e53` |
+| Core clock, sub-bank | 889 ps at SS (0.63 V, 100 C), 27 ps setup uncertainty, 5% OCV | Present design, run `s15` at sign-off: -36.8 ps at SS (3 of 8,352 endpoints, TNS -0.07 ns), met at TT and FF. Release run: -293.9 ps at SS (879 endpoints) | `s15`, `ea02e53`. Release run, `417be04` |
 | Core clock, top | as above | -159.3 ps at SS (`mesh_east_in[92]` into its station flop), -61.5 ps at TT, -11.4 ps at FF. Present floorplan at global route: -6.9 ps (`rst_n` into the reset synchronizer), TNS -0.01 ns (estimates) | `pdb6`, `da2a3ae`. `t6`, `4c5b83d` |
-| Hold | no violation at SS and FF, 8 ps uncertainty | sub-bank +30.2 ps at SS, +3.5 ps at FF. Top -23.7 ps at SS, -25.1 ps at FF (89 endpoints, mesh inputs into station flops). Present sub-bank -6.6 ps on the routed wires before its hold ECO (flow's extraction). At global route: top +6.1 ps and mesh inputs +34.6 ps (estimates) | release run. `pdb6`. `s15`, `t6` |
+| Hold | no violation at SS and FF, 8 ps uncertainty | sub-bank met at SS, TT and FF in both modes (`s15`, sign-off). Top -23.7 ps at SS, -25.1 ps at FF (89 endpoints, mesh inputs into station flops). At global route: top +6.1 ps and mesh inputs +34.6 ps (estimates) | `s15`, `ea02e53`. `pdb6`. `t6` |
 | AXI4-Lite clock | 562.5 MHz, divided from the core clock and synchronous to it | `axi_clk` registers 2.5 ps early of the core registers' mean at SS, `axi_clk` port register skew 38.2 ps against 88.9 ps | `pdb6`, `da2a3ae` |
 | Scan shift mode | 200 MHz | setup +1,577.7 ps at SS, hold -23.7 ps at SS and -25.1 ps at FF (the same mesh inputs as in func) | `pdb6`, `da2a3ae` |
 | Input budgets | request 356 ps, fill data 400 ps, mesh 490 ps, AXI4-Lite 889 ps | mesh inputs -159.3 ps. Present floorplan at global route: request and fill +50.6 ps, mesh -1.95 ps (estimates) | `pdb6`. `t6`, `4c5b83d` |
 | Output budgets | return 400 ps, mesh 445 ps, AXI4-Lite 889 ps | -133.2 ps at `ret0_data[243]` (287 of 1,148 endpoints). Present floorplan at global route: return +134.5 ps, mesh +1.2 ps (estimates) | `pdb6`. `t6`, `4c5b83d` |
-| Sub-bank budgets, one set for six placements | met in flat timing | `scan_out[0]` -49.9 ps against its 560 ps output budget, and -33.7 ps after the repair at global route of `s13` (estimate). With the chains' ends of `c92b80e`, -67.5 ps at placement before repair, where the old order read -268.1 ps (estimates). The paths across the pins are in the flat timing row | release run, `417be04`. `s13`. `sc1`, `c92b80e` |
+| Sub-bank budgets, one set for six placements | met in flat timing | `scan_out` met against its 560 ps output budget in `s15`'s sign-off, with the chains' ends of `c92b80e` (release run: `scan_out[0]` -49.9 ps). The paths across the pins are in the flat timing row | `s15`, `ea02e53`. Release run, `417be04` |
 | First-beat latency | at most 8 cycles, equal for every sub-bank and port | 8 cycles in all 12 entries of the latency table | bench, `efbd130` |
 | Return port rate | 1 beat per cycle per port, ports on different sub-banks | 1.000 and 1.000 beats per cycle | bench `test=workload` in `pdb6`'s sign-off, `da2a3ae` |
 | Correctors per sub-bank | 2 to 4, beat rate unchanged | all 24 bench runs pass at 2 and 3. No timing run at 2 or 3 | `tests/run_correctors.sh`, `efbd130` |
@@ -41,11 +41,11 @@ sub-bank views) gives estimates at global route. Every timing figure that includ
 | Pin edges | request, fill, return and AXI4-Lite south, mesh west and east, none north | 998 south, 576 west, 576 east, 0 north, 0 on a wrong edge | `targets-check`, `pdb6` |
 | Routing layers | sub-bank M1 to M5, top to M7, M8 and M9 for power | no net above M5 in the sub-bank or above M7 in the top, no supply above M9 | sign-off `routing`, release run and `pdb6` |
 | SLVT share | at most 25% of cells | sub-bank 0.00% (1 of 21,500), top 7.51% (1,734 of 23,074) | `targets-check`, `pdb6` |
-| Static IR drop | 3% per rail, 0.5% in the sub-bank and 2.5% in the top | sub-bank 1.04%. Top 10.37% on VDD and 12.12% on VSS, with each sub-bank loaded at one node. The top's own analysis reads 18.99% and 26.14%, and 1.78% and 1.72% on the present grid at the grid stage (estimate) | release run. `pdb6`. Grid stage, `c173735` |
-| DRC and LVS | no class of DRC error beyond a stock block's | sub-bank DRC and LVS pass. Top LVS passes, DRC has 923 M6.W.2 and 100 V7.M7.EN.1 markers at the grid's via stacks. The present grid alone passes sign-off's deck on the same windows (its cells not placed) | release run. `pdb6`. `t6`'s grid stage |
-| Detailed route | no violation | sub-bank 10 M4 spacing markers at abutting macro pins, top none. Present sub-bank: 302 markers after 10 passes, most at the top corner of `u_check_a0`'s pin edge. Present top: not routed (run `t7` stopped in its second pass) | release run. `pdb6`. `s15`, `ea02e53`. `t7`, `3f2a044` |
-| Clock rules | port registers within 44.45 ps of their mean, clock slew at most 60 ps at TT | sub-bank 64.6 ps (1 of 572) and 31 pins over (83.5 ps). Top 53.1 ps (101 of 1,734) and 1 pin over (203.1 ps, reset synchronizer). Present sub-bank tree: registers from 257.7 to 309.8 ps at SS on the global route (estimate) | release run. `pdb6`. `s13`, `efbd130` |
-| Slew and capacitance | 320 ps slew at SS | sub-bank 804 slew misses and 1 capacitance miss, top 155 slew misses | release run. `pdb6` |
+| Static IR drop | 3% per rail, 0.5% in the sub-bank and 2.5% in the top | sub-bank 0.38% on VDD and 0.37% on VSS (`s15`, sign-off), 1.04% in the release run. Top 10.37% on VDD and 12.12% on VSS, with each sub-bank loaded at one node. The top's own analysis reads 18.99% and 26.14%, and 1.78% and 1.72% on the present grid at the grid stage (estimate) | `s15`, `ea02e53`. release run. `pdb6`. Grid stage, `c173735` |
+| DRC and LVS | no class of DRC error beyond a stock block's | present sub-bank: LVS finds 29 shorts at the markers of its unfinished detailed route. Release run: sub-bank DRC and LVS pass. Top LVS passes, DRC has 923 M6.W.2 and 100 V7.M7.EN.1 markers at the grid's via stacks. The present grid alone passes sign-off's deck on the same windows (its cells not placed) | `s15`, `ea02e53`. Release run. `pdb6`. `t6`'s grid stage |
+| Detailed route | no violation | sub-bank 10 M4 spacing markers at abutting macro pins, top none. Present sub-bank: 246 markers after 11 passes and 296 after the ECO, most at the top corner of `u_check_a0`'s pin edge. Present top: not routed (run `t7` stopped in its second pass) | release run. `pdb6`. `s15`, `ea02e53`. `t7`, `3f2a044` |
+| Clock rules | port registers within 44.45 ps of their mean, clock slew at most 60 ps at TT | sub-bank met (`s15`, sign-off; release run 64.6 ps on 1 of 572 and 31 pins over). Top 53.1 ps (101 of 1,734) and 1 pin over (203.1 ps, reset synchronizer) | `s15`, `ea02e53`. `pdb6` |
+| Slew and capacitance | 320 ps slew at SS | sub-bank 17 slew misses at SS (worst 559 ps) and 7 at TT and FF, no capacitance miss (release run: 804 and 1). Top 155 slew misses | `s15`, `ea02e53`. `pdb6` |
 | Flat timing across both levels | no violation | fails in all four sessions: func SS setup -291.6 ps inside the sub-banks and -22.1 ps across the pins, hold -39.7 ps. Func FF hold -21.9 ps (-16.6 ps across the pins). Shift hold -40.6 ps at SS, -24.4 ps at FF | `checks/flat_timing.sh`, `pdb6` |
 | Mutants and coverage | at least 85% of mutants (70% in control), 90% of lines and branches | top 30 of 30 (20 of 20 in control), 94.7% of lines, 98.4% of branches. Sub-bank 30 of 30, 96.55% and 100% | sign-off, `efbd130`. Release run |
 | Four-state simulation | no control output unknown after reset | none over 550 cycles, and the case without the AXI read valid's reset fails | `make four-state`, `1ce34b8` |
