@@ -201,6 +201,9 @@ crossings and the remaining checks did not run on it:
    * - lvs
      - pass
      - 29 shorts at those markers
+   * - drc
+     - pass
+     - 13 markers beyond the stock classes on 76 of 378 windows, at (135.7, 108.4) um and (64.0, 144.5) um
 
 The slack, clocks, ir and electrical figures hold only with the markers
 left as they are, so they are no sign-off of this layout. They show that

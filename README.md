@@ -50,7 +50,7 @@ sub-bank views) gives estimates at global route. Every timing figure that includ
 | Mutants and coverage | at least 85% of mutants (70% in control), 90% of lines and branches | top 30 of 30 (20 of 20 in control), 94.7% of lines, 98.4% of branches. Sub-bank 30 of 30, 96.55% and 100% | sign-off, `efbd130`. Release run |
 | Four-state simulation | no control output unknown after reset | none over 550 cycles, and the case without the AXI read valid's reset fails | `make four-state`, `1ce34b8` |
 | Scan chains | every chain shifts | all 28 chains pass, and the case with two flops swapped fails | `make scan-sim`, release run and `pdb6` |
-| `signoff`, sub-bank | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass. Routing, ir, slack, clocks and electrical are open | release run, `417be04` |
+| `signoff`, sub-bank | SIGNOFF PASS | Present design (`s15`, layout and timing checks only): SIGNOFF FAIL. Slack, electrical and routing open, DRC (13 markers beyond the stock classes) and LVS (29 shorts) fail at the unfinished route's markers, clocks and IR pass. Release run: SIGNOFF OPEN, 23 checks pass | `s15`, `ea02e53`. Release run, `417be04` |
 | `signoff`, top | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass. Clocks failed on an older pending list and stands open with the current one. The ir, drc, slack, electrical and levels checks are open | `pdb6`, `da2a3ae` |
 
 ## Closed and open
@@ -62,10 +62,11 @@ integration notes and the first-beat latency table are in `doc/`.
 
 Timing, clock skew and slew, IR drop, the top's DRC, flat timing and both sign-off verdicts are open. Each miss stands
 with its figure in `signoff/pending`. The sub-bank's present read path and clock tree have one routed run, `s15`
-(`ea02e53`): its global route stage finishes in 20 minutes at -72.7 ps, and on the routed wires the flow's extraction
-reads -37.9 ps setup and -6.6 ps hold at SS before the ECO, against -293.9 ps in the release run. Its detailed route
-does not converge: 246 markers remain after 11 passes, most of them at the top corner of `u_check_a0`'s pin edge, where
-the macro's address, enable and clock pins end among extra M5 strap pairs. Keeping more capacity back at global route
+(`ea02e53`): its global route stage finishes in 20 minutes at -72.7 ps, and sign-off on its finished layout reads
+-36.8 ps setup at SS on 3 endpoints (-293.9 ps on 879 in the release run), with hold, clock skew and slew, and IR drop
+(0.38%) met and 17 slew misses. Its detailed route does not converge: 246 markers remain after 11 passes and 296 after
+the ECO, most of them at the top corner of `u_check_a0`'s pin edge, where the macro's address, enable and clock pins
+end among extra M5 strap pairs, so its routing, DRC and LVS fail. Keeping more capacity back at global route
 (runs `s14` and `s16`) sent the repair's buffers on detours of up to 1.8 ns. The top's present floorplan reads -6.9 ps
 at global route (run `t6`, estimate). Its detailed route's first pass ran twelve times slower than the release run's,
 about five times because of the mesh chain's routing rule, which the route stage now clears. The first pass then took
