@@ -14,7 +14,7 @@ edge to the east edge, and the south edge's wires cross `u_subbank1`.
 
 ## Targets and results
 
-The design is **not signed off**. This README describes the checkout at commit `COMMIT`. Its sign-off figures come from
+The design is **not signed off**. This README describes the checkout at commit `ac7a636`. Its sign-off figures come from
 the last runs that reached sign-off, which are the release run's sub-bank (stages at `3e83700` and `8ca0be4`, sign-off
 at `417be04`) and run `pdb6`'s top (the release run's top through the ECO stage of `da2a3ae`). For the sub-bank's
 present read path and clock tree, run `s15` (`ea02e53`) gives figures at global route and on its routed wires from the
