@@ -193,7 +193,7 @@ proc strap_clear {x} {
   }
   return 1
 }
-set extra_straps [extra_strap_offsets]
+set extra_straps [dict keys [extra_straps]]
 
 # pin x positions on the pin layer's tracks, every pin_pitch, skipping straps
 proc pin_positions {start count} {

@@ -55,7 +55,11 @@ set strap_offset 2.7
 # one side only, up to a full pitch from its end. Both get a pair on each
 # quarter-pitch slot over the check macros and at the first slot inside each
 # such row end.
-proc extra_strap_offsets {} {
+# each pair spans only the macros or row ends that it serves. Run full
+# height, the pairs over the check macros put a strap every 1.35 um with a
+# via stack on every rail into the logic above them, and the detailed route
+# stalled at the corner where the centre channel opens into that logic.
+proc extra_straps {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set core_x0 [ord::dbu_to_microns [$core xMin]]
@@ -63,7 +67,7 @@ proc extra_strap_offsets {} {
   set phase [expr {$::strap_offset + $pitch / 2}]
   set left [expr {$::strap_width / 2}]
   set right [expr {1.5 * $::strap_width + $::strap_spacing}]
-  set slots {}
+  set spans {}
 
   # check macros
   foreach inst [$block getInsts] {
@@ -71,29 +75,41 @@ proc extra_strap_offsets {} {
     set box [$inst getBBox]
     set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $core_x0 + $left}]
     set x1 [expr {[ord::dbu_to_microns [$box xMax]] - $core_x0 - $right}]
+    set span [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
     for {set slot [expr {int(ceil(($x0 - $phase) / $pitch - 1e-6))}]} {$phase + $slot * $pitch <= $x1 + 1e-6} {incr slot} {
-      dict set slots $slot 1
+      dict lappend spans $slot $span
     }
   }
 
   # row ends at macro halos
   foreach row [$block getRows] {
     set box [$row getBBox]
+    set span [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
     if {[$box xMin] > [$core xMin]} {
       set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $core_x0 + $left}]
-      dict set slots [expr {int(ceil(($x0 - $phase) / $pitch - 1e-6))}] 1
+      dict lappend spans [expr {int(ceil(($x0 - $phase) / $pitch - 1e-6))}] $span
     }
     if {[$box xMax] < [$core xMax]} {
       set x1 [expr {[ord::dbu_to_microns [$box xMax]] - $core_x0 - $right}]
-      dict set slots [expr {int(floor(($x1 - $phase) / $pitch + 1e-6))}] 1
+      dict lappend spans [expr {int(floor(($x1 - $phase) / $pitch + 1e-6))}] $span
     }
   }
 
-  set offsets {}
-  foreach slot [lsort -integer [dict keys $slots]] {
-    lappend offsets [expr {$phase + $slot * $pitch}]
+  # merge the spans of each slot, bridging the gaps between stacked macros
+  set straps {}
+  foreach slot [lsort -integer [dict keys $spans]] {
+    set merged {}
+    foreach span [lsort -real -index 0 [dict get $spans $slot]] {
+      lassign $span y0 y1
+      if {[llength $merged] > 0 && $y0 <= [lindex $merged end 1] + 0.5} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $y1)}]
+      } else {
+        lappend merged [list $y0 $y1]
+      }
+    }
+    dict set straps [expr {$phase + $slot * $pitch}] $merged
   }
-  return $offsets
+  return $straps
 }
 
 # constraints by mode
@@ -129,6 +145,8 @@ set write_abstract 1
 set routing_adjustments {M2 0.15 M3 0.05 M4 0.15 M5 0.05}
 
 # the router's last iterations worked 40 minutes on the final ten markers
-# between abutting macro pins, which the ECO stage's reroute meets again
-set detailed_route_options {-droute_end_iter 30}
+# between abutting macro pins, which the ECO stage's reroute meets again.
+# The markers are written every second iteration to show where a route
+# stalls.
+set detailed_route_options {-droute_end_iter 30 -drc_report_iter_step 2}
 set detailed_route_cleared_rules {}
