@@ -114,6 +114,27 @@ dict for {name inst} $neighbours {
   }
 }
 
+# nets at the route's remaining markers
+# they are routed again with the others, from scratch around the routed
+# wires, because the detailed route's last passes repair such nets in place
+# and in run s15 kept over 200 markers in two corners for many passes
+set marker_nets 0
+set marker_report $report_dir/5_route_drc.rpt
+if {[file exists $marker_report]} {
+  set channel [open $marker_report]
+  set markers [read $channel]
+  close $channel
+  foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+    set net [$design_block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$design_block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+    dict set rerouted [$net getName] $net
+    incr marker_nets
+  }
+}
+
 # most wires destroyed here are the neighbours', because the resizer has
 # already dropped the wires of the nets that it reconnected
 set destroyed 0
@@ -127,7 +148,7 @@ dict for {name net} $rerouted {
 set channel [open $report a]
 puts $channel "cells before the ECO: [dict size $routed_cells], after: [llength [$design_block getInsts]]"
 puts $channel "new cells: $new_cells, moved: $moved_cells, resized: $resized_cells, unchanged neighbours: [dict size $neighbours]"
-puts $channel "nets routed again: [dict size $rerouted], $changed_nets of them on changed cells; wires destroyed: $destroyed"
+puts $channel "nets routed again: [dict size $rerouted], $changed_nets of them on changed cells and $marker_nets more at the route's markers; wires destroyed: $destroyed"
 close $channel
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 
