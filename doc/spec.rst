@@ -887,7 +887,10 @@ Power grid and IR drop
 ======================
 
 The sub-bank has M1 and M2 rails along the cell rows and M5 straps, which also
-reach the macros' M4 power stripes. Its power pins are the M5 straps. The top
+reach the macros' M4 power stripes. Its power pins are the M5 straps. Extra
+pairs at a quarter of the strap pitch stand over the check macros and inside
+each row end at a macro's halo, and each covers only the height of the macros
+or rows that it feeds. The top
 has an M1, M2 and M5 grid of its own in the spine and the bands, M8 straps
 with via stacks down to the sub-banks' M5 and to the spine's grid, and M9
 straps over the whole bank. Each stack has at most seven rows of cuts, so that

@@ -136,9 +136,10 @@ square at (134, 108) um, the top corner of ``u_check_a0`` on its pin edge,
 and 262 within 20 um of it. The grid there is unusually dense. The extra
 strap pairs of ``extra_strap_offsets`` put VDD M5 straps at x 131.49,
 132.84 and 133.51 um, over the check macro and up to 0.2 um from its pin
-edge (133.82 um), and at 136.89 and 138.91 um, the first slots inside the
-row ends at the macro's halo, where each has a stack of vias down to
-every rail (0.54 um apart). The VSS straps stand 0.19 um to the left of
+edge (133.82 um), and at 136.89 and 138.91 um, where each has a stack of
+vias down to every rail (0.54 um apart). A later reading of the grid showed
+that 133.51 and 138.91 um are regular pairs and that the extra pairs run the
+core's full height (section Strap spans). The VSS straps stand 0.19 um to the left of
 each. The macro's control pins (``addr_in[5:0]``, ``we_in``, ``ce_in`` and
 ``clk``) lie in the last 1.3 um of its pin edge, between y 106.61 and
 107.93 um, so the macro's address, enable and clock nets all end at that
@@ -210,3 +211,86 @@ left as they are, so they are no sign-off of this layout. They show that
 the read path of ``efbd130``, the clock entry of ``b3786e0`` and the
 check macros' straps close the sub-bank's timing, skew and IR drop to
 within a few picoseconds, once its detailed route converges.
+
+Strap spans
+-----------
+
+A reading of s15's grid stage showed a larger cause than the straps at the
+pin edge. ``extra_strap_offsets`` gave each extra pair as one more regular
+stripe, so every pair ran the core's full height, from y 2.2 to 177.1 um.
+The ten pairs over each check macro therefore went on through the open
+logic above both stacks, where the centre channel ends, and put a pair of
+straps every 1.35 um, each with a via stack down to every rail, into the
+region where the route stalled. The row-end pairs of the channels likewise
+ran past the corners of ``u_check_a0`` and ``u_data_b2``, where the two
+clusters of markers lay.
+
+``6dfb830`` cuts each extra pair back to what it serves: over the check
+macros from their bottom to their top edge, and at a row end over the rows
+that end there. ``pdn.tcl`` removes the rest of each strap and the via
+stacks outside its span. On s15's floorplan the 27 pairs lost 30,928
+stack shapes, and both nets stayed in one piece. The pins keep their
+positions.
+
+Run s20 is the flow of ``6dfb830`` from the floorplan, with the synthesis
+of s15 (unchanged inputs), at 8 threads. Its global route stage read::
+
+  groute: before repair setup -123.0 ps, hold -21.2 ps
+  [INFO RSZ-0038] Inserted 585 buffers in 328 nets.
+  global route overflow: 0 in 0 gcells
+  wns max -0.79
+  worst slack min -3.15
+
+against s15's -249.3 ps before and -72.7 ps after the repair. The one path
+left is ``scan_in[2]`` into a scan input, which the flow times at the core
+clock with ``scan_en`` free, and which sign-off times only in shift mode.
+The stage took 42 min, while a scratch ECO test and the top's run t8 shared
+the machine.
+
+.. list-table:: Detailed route markers, s15 against s20 (8 threads)
+   :header-rows: 1
+
+   * - Iteration
+     - s15
+     - s20
+   * - 0
+     - 14,885
+     - 14,728
+   * - 2
+     - 4,672
+     - 3,849
+   * - 3
+     - 1,077
+     - 584
+   * - 4
+     - 601
+     - 390
+   * - 5
+     - 474
+     - 244
+   * - 6
+     - 343
+     - 144
+   * - 7
+     - 325
+     - 98
+   * - 8
+     - 307
+     - 75
+   * - 9
+     - 302
+     - 75
+
+The corner of ``u_check_a0`` no longer holds the route. At iteration 6, 28
+of s20's 144 markers lie within 8 um of it (s15 had 305 of 343 around it), and the
+largest group, 77, lies in the left channel at (46 to 54, 100 to 108) um,
+where the AND-OR of the ways' read data is densest. Iterations 0 to 7 took
+between 3 and 20 minutes each. The eighth, the router's first guides tiles
+iteration, took 17 minutes for 23 markers, and the ninth 16 minutes for
+none, so s20 was stopped in its tenth iteration. At that rate its 30
+iterations would have run for about five more hours.
+
+Run s20b repeats s20's detailed route from the same global route at the
+same 8 threads, ended after iteration 7 as a run setting, and hands its
+markers to the ECO stage of ``e6c9ccd``, which routes the nets at the
+markers again together with the nets of its new and resized cells.
