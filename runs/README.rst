@@ -562,6 +562,57 @@ macros.
      - not reached
      - not read
 
+   * - extra straps cut to their spans (s20)
+     - 6dfb830
+     - subbank
+     - global route
+     - -0.8
+     - -1
+     - -3.2
+     - 0
+     - not run
+     - not read
+   * - s20 detailed route
+     - 6dfb830
+     - subbank
+     - detailed route, stopped in its tenth iteration (75 markers after the eighth and ninth)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 75
+     - not read
+   * - s20's global route, route ended at 7 iterations (s20b)
+     - 6dfb830
+     - subbank
+     - detailed route (flow's extraction, before the ECO)
+     - 0.0 (met)
+     - 0
+     - -3.0
+     - 0
+     - 98
+     - not read
+   * - top on run s15's sub-bank views (t8)
+     - 6dfb830
+     - bank
+     - global route
+     - -6.1
+     - -10
+     - +6.5
+     - 0
+     - not run
+     - not read
+   * - t8 detailed route
+     - 6dfb830
+     - bank
+     - detailed route, stopped in its fourth pass at the end of the session (7,563 markers after the third)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 7,563
+     - not read
+
 Records
 -------
 

@@ -27,15 +27,15 @@ subbank,bench_ret0_beats_per_cycle,1
 subbank,bench_ret1_beats_per_cycle,1
 subbank,bench_workload_end_ns,2293.2
 subbank,bench_workload_start_ns,515.2
-subbank,cell_area_um2,3187.8
+subbank,cell_area_um2,3551.44
 subbank,core_area_um2,34815.3
 subbank,die_area_um2,36064
 subbank,excepted_endpoints,0
 subbank,exceptions,2
-subbank,hold_slack_ns,0.003513
+subbank,hold_slack_ns,0.004266
 subbank,period_ns,0.889
-subbank,power_mw,102.577
-subbank,setup_slack_ns,-0.293902
-subbank,synth_cells,14964
-subbank,timed_endpoints,17034
-subbank,wire_length_um,512322
+subbank,power_mw,104.043
+subbank,setup_slack_ns,0.015205
+subbank,synth_cells,17004
+subbank,timed_endpoints,17266
+subbank,wire_length_um,517262

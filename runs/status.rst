@@ -1,17 +1,16 @@
 Status of the design
 ====================
 
-The design is not signed off. Its last runs through sign-off are the
-release run for the sub-bank and run ``pdb6`` for the top, and every
-sign-off figure on this page comes from one of them. Since then the
-sub-bank's read path and clock tree and the top's floorplan and power grid
-have changed. The sub-bank has one routed run with those changes, ``s15``
-(``ea02e53``, record "Sub-bank routing capacity and the detailed route"):
--37.9 ps setup and -6.6 ps hold at SS on its routed wires by the flow's
-extraction, with 246 detailed route markers left at the top corner of
-``u_check_a0``'s pin edge. The top's present floorplan has reached global
-route only (run ``t6``), and its detailed route (run ``t7``, with the mesh
-chain's routing rule cleared) was stopped in its second pass.
+The design is not signed off. The sub-bank's latest run through sign-off is
+``s20c`` (record "Sub-bank routing capacity and the detailed route"), the
+ECO database of run ``s20b`` (flow of ``e6c9ccd``, detailed routes ended at
+7 iterations as a run setting). It meets setup and hold at every corner in
+both modes, clock skew and slew, and every check of function and logic,
+with 7 slew misses left at SS and the 94 markers of its ECO's route, at the
+corners of the macros' pin edges and in the left channel. The top's last
+run through sign-off is ``pdb6``. Its present floorplan has reached global
+route (runs ``t6`` and ``t8``), and the detailed route of ``t8`` was stopped
+in its fourth pass at 7,563 markers after the third.
 
 RTL freeze was declared at the RTL of commit ``f6b39fd``, with the bank
 outline of 637.48 x 424.98 um (270,917 um2, 1.500 to 1) that the sub-bank's

@@ -294,3 +294,84 @@ Run s20b repeats s20's detailed route from the same global route at the
 same 8 threads, ended after iteration 7 as a run setting, and hands its
 markers to the ECO stage of ``e6c9ccd``, which routes the nets at the
 markers again together with the nets of its new and resized cells.
+
+Run s20b
+--------
+
+s20b's route repeated s20's to the marker (98 after iteration 7, 82 min
+at 8 threads beside the top's route). On its routed wires, by the flow's
+extraction, no setup path misses at SS and the worst hold slack is
+-3.0 ps::
+
+  before the ECO, on the routed wires
+  wns max 0.00
+  tns max 0.00
+  worst slack min -2.97
+
+The ECO repaired 3 slew misses with one buffer, needed no setup sizing
+and inserted 280 hold buffers. It routed 1,882 nets again, 558 of them on
+the new cells and 67 more at the route's markers. The ECO's route
+(end_iter 7 as in the route) took 55 min in one session and went from
+6,685 markers to 786, 491, 175, 139, 132, 104 and 94. s20c is s20b's ECO
+database taken through the finish stage, the views and sign-off. The
+finish stage read setup met and +8.7 ps hold, and the port latency of the
+registers at the sub-bank's pins is 252.0 ps at SS (s15 261.6 ps, release
+run 253.2 ps).
+
+``signoff run signoff/subbank.toml --record`` ran every check on s20c at 8
+jobs in 23 min:
+
+.. list-table:: Sub-bank sign-off, s15 against s20c
+   :header-rows: 1
+
+   * - Check
+     - s15 (layout and timing checks only)
+     - s20c (every check)
+   * - slack
+     - -36.8 ps at SS in func
+     - pass: setup +15.2, +61.5 and +84.7 ps at SS, TT and FF in func,
+       +1,694.7 ps at SS in shift; hold +19.1, +10.4 and +4.3 ps
+   * - clocks
+     - pass
+     - pass
+   * - electrical
+     - 17 slew misses at SS, 7 at TT and FF
+     - 7 slew misses at SS (worst 585.7 ps at ``_16245_/A2``), 1 at TT and FF
+   * - ir
+     - pass, 0.38% and 0.37%
+     - pass, 0.378% on VDD and 0.366% on VSS at ``u_check_b0``
+   * - routing
+     - open
+     - open, 93 violations at the ECO route's markers
+   * - lvs
+     - 29 shorts
+     - 26 shorts at those markers
+   * - drc
+     - 13 markers beyond the stock classes on 76 of 378 windows
+     - pass on the same 76 windows
+   * - function and logic
+     - not run
+     - bench, coverage, mutants, gate-level simulation, equivalence,
+       crossings and structure pass
+
+The verdict was SIGNOFF FAIL only because the pending rows of slack and
+DRC had nothing under them, and both rows are removed. With the present
+list the run is open on routing, LVS and electrical.
+
+The ECO's slew repair read 356.7 ps at ``_16245_/A2`` before its route,
+and the ECO's route then laid that net longer (585.7 ps at sign-off), so
+the worst slew comes from the route after the last repair. The markers
+that remain lie where the route stage left them: at the top corners of
+``u_data_b2`` (67.3, 142.8 um and 100.6, 142.7 um), on ``u_data_a2``'s
+pin edge near y 118 um, at the top corner of ``u_check_a0``'s pin edge and
+in the left channel near (50, 105) um. Three of the four groups are at the
+end of a macro's pin edge, where the pins run to the macro's corner.
+
+A clean-up round, which destroys the wires of the nets at the ECO route's
+markers and routes them again (a scratch script, not committed), ran on
+s20b's database after s20c was copied from it. Its first pass read 1,079
+markers and its second 204, and it had not finished when the session
+ended.
+
+Next steps: a slew repair after the ECO's route, and routing room at the
+ends of the macros' pin edges.

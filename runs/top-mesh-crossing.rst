@@ -535,3 +535,50 @@ took 55 min 12 s and left 18,057 markers, where the release run's top left
 14,505 after 25 min 54 s at 12 threads. The second pass had reached 80%
 with 10,739 markers after 51 min when the run was stopped for lack of time,
 so the top still has no routed figures on this floorplan.
+
+Run t8
+------
+
+Run t8 built the top of ``6dfb830`` from a new synthesis on run s15's
+sub-bank views (its LEF, Liberty at three corners and port latency), at 7
+threads beside the sub-bank's runs s20 and s20b at 8. The bank's flow is
+that of ``3f2a044``, with the mesh chain's rule cleared before the
+detailed route. The stages before the global route took 17 min. The global
+route stage took 77 min, of which the two routes took 34 and 37 min, and
+read::
+
+  groute: before repair setup -30.9 ps, hold 0.6 ps
+  [INFO RSZ-0038] Inserted 54 buffers in 38 nets.
+  global route overflow: 0 in 0 gcells
+  wns max -6.10
+  tns max -10.39
+  worst slack min 6.52
+
+The worst path is again ``rst_n`` into the reset synchronizer's first
+stage, and the mesh outputs follow within a picosecond. Run t2, before the
+global router's resistance-aware layer assignment, had taken 21 min for the
+whole stage, so that option and the rule that steers it are the likely cost
+of the longer routes. This was not tested.
+
+.. list-table:: Detailed route of t8 (7 threads)
+   :header-rows: 1
+
+   * - Iteration
+     - Markers
+     - Elapsed
+   * - 0
+     - 17,938
+     - 55 min 35 s
+   * - 1
+     - 8,477
+     - 67 min 3 s
+   * - 2
+     - 7,563
+     - 22 min 15 s
+
+The release run's top, at 12 threads, went from 14,505 to 4,700 and 4,244
+in its first three passes and to 0 after eleven. t8 starts from 3,433 more
+markers and stands at 1.8 times the release run's count after three passes.
+The top's route writes no marker report between passes, so where they lie
+is not known. The run was stopped at the end of the session in its fourth
+pass, and the top still has no routed database on this floorplan.

@@ -14,23 +14,23 @@ edge to the east edge, and the south edge's wires cross `u_subbank1`.
 
 ## Targets and results
 
-The design is **not signed off**. This README describes the checkout at commit `ac7a636`. Its sign-off figures come from
-the last runs that reached sign-off, which are the release run's sub-bank (stages at `3e83700` and `8ca0be4`, sign-off
-at `417be04`) and run `pdb6`'s top (the release run's top through the ECO stage of `da2a3ae`). For the sub-bank's
-present read path and clock tree, run `s15` (`ea02e53`) gives figures at global route and on its routed wires from the
-flow's own extraction, and for the top's present floorplan and grid, run `t6` (`4c5b83d`, on the release run's
-sub-bank views) gives estimates at global route. Every timing figure that includes an SRAM pin rests on the typical-only SRAM view.
+The design is **not signed off**. This README describes the checkout at commit `COMMIT`. The sub-bank's
+sign-off figures come from run `s20c` (the ECO database of run `s20b`, flow of `e6c9ccd` with its detailed routes ended
+at 7 iterations as a run setting), and the top's from run `pdb6` (the release run's top through the ECO stage of
+`da2a3ae`, on the release run's sub-bank). For the top's present floorplan and grid, runs `t6` (`4c5b83d`) and `t8`
+(`6dfb830`, on run `s15`'s sub-bank views) give estimates at global route. Every timing figure that includes an SRAM
+pin rests on the typical-only SRAM view.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, sub-bank | 889 ps at SS (0.63 V, 100 C), 27 ps setup uncertainty, 5% OCV | Present design, run `s15` at sign-off: -36.8 ps at SS (3 of 8,352 endpoints, TNS -0.07 ns), met at TT and FF. Release run: -293.9 ps at SS (879 endpoints) | `s15`, `ea02e53`. Release run, `417be04` |
+| Core clock, sub-bank | 889 ps at SS (0.63 V, 100 C), 27 ps setup uncertainty, 5% OCV | met at sign-off: +15.2 ps at SS, +61.5 ps at TT and +84.7 ps at FF in func, +1,694.7 ps at SS in shift. Release run: -293.9 ps at SS (879 endpoints) | `s20c`, `e6c9ccd`. Release run, `417be04` |
 | Core clock, top | as above | -159.3 ps at SS (`mesh_east_in[92]` into its station flop), -61.5 ps at TT, -11.4 ps at FF. Present floorplan at global route: -6.9 ps (`rst_n` into the reset synchronizer), TNS -0.01 ns (estimates) | `pdb6`, `da2a3ae`. `t6`, `4c5b83d` |
-| Hold | no violation at SS and FF, 8 ps uncertainty | sub-bank met at SS, TT and FF in both modes (`s15`, sign-off). Top -23.7 ps at SS, -25.1 ps at FF (89 endpoints, mesh inputs into station flops). At global route: top +6.1 ps and mesh inputs +34.6 ps (estimates) | `s15`, `ea02e53`. `pdb6`. `t6` |
+| Hold | no violation at SS and FF, 8 ps uncertainty | sub-bank met in both modes, +19.1 ps at SS, +10.4 ps at TT and +4.3 ps at FF (`s20c`, sign-off). Top -23.7 ps at SS, -25.1 ps at FF (89 endpoints, mesh inputs into station flops). At global route: top +6.1 ps and mesh inputs +34.6 ps (estimates) | `s20c`, `e6c9ccd`. `pdb6`. `t6` |
 | AXI4-Lite clock | 562.5 MHz, divided from the core clock and synchronous to it | `axi_clk` registers 2.5 ps early of the core registers' mean at SS, `axi_clk` port register skew 38.2 ps against 88.9 ps | `pdb6`, `da2a3ae` |
 | Scan shift mode | 200 MHz | setup +1,577.7 ps at SS, hold -23.7 ps at SS and -25.1 ps at FF (the same mesh inputs as in func) | `pdb6`, `da2a3ae` |
 | Input budgets | request 356 ps, fill data 400 ps, mesh 490 ps, AXI4-Lite 889 ps | mesh inputs -159.3 ps. Present floorplan at global route: request and fill +50.6 ps, mesh -1.95 ps (estimates) | `pdb6`. `t6`, `4c5b83d` |
 | Output budgets | return 400 ps, mesh 445 ps, AXI4-Lite 889 ps | -133.2 ps at `ret0_data[243]` (287 of 1,148 endpoints). Present floorplan at global route: return +134.5 ps, mesh +1.2 ps (estimates) | `pdb6`. `t6`, `4c5b83d` |
-| Sub-bank budgets, one set for six placements | met in flat timing | `scan_out` met against its 560 ps output budget in `s15`'s sign-off, with the chains' ends of `c92b80e` (release run: `scan_out[0]` -49.9 ps). The paths across the pins are in the flat timing row | `s15`, `ea02e53`. Release run, `417be04` |
+| Sub-bank budgets, one set for six placements | met in flat timing | every port meets its 560 ps budget in `s20c`'s sign-off, `scan_out` among them (release run: `scan_out[0]` -49.9 ps). The paths across the pins are in the flat timing row | `s20c`, `e6c9ccd`. Release run, `417be04` |
 | First-beat latency | at most 8 cycles, equal for every sub-bank and port | 8 cycles in all 12 entries of the latency table | bench, `efbd130` |
 | Return port rate | 1 beat per cycle per port, ports on different sub-banks | 1.000 and 1.000 beats per cycle | bench `test=workload` in `pdb6`'s sign-off, `da2a3ae` |
 | Correctors per sub-bank | 2 to 4, beat rate unchanged | all 24 bench runs pass at 2 and 3. No timing run at 2 or 3 | `tests/run_correctors.sh`, `efbd130` |
@@ -41,16 +41,16 @@ sub-bank views) gives estimates at global route. Every timing figure that includ
 | Pin edges | request, fill, return and AXI4-Lite south, mesh west and east, none north | 998 south, 576 west, 576 east, 0 north, 0 on a wrong edge | `targets-check`, `pdb6` |
 | Routing layers | sub-bank M1 to M5, top to M7, M8 and M9 for power | no net above M5 in the sub-bank or above M7 in the top, no supply above M9 | sign-off `routing`, release run and `pdb6` |
 | SLVT share | at most 25% of cells | sub-bank 0.00% (1 of 21,500), top 7.51% (1,734 of 23,074) | `targets-check`, `pdb6` |
-| Static IR drop | 3% per rail, 0.5% in the sub-bank and 2.5% in the top | sub-bank 0.38% on VDD and 0.37% on VSS (`s15`, sign-off), 1.04% in the release run. Top 10.37% on VDD and 12.12% on VSS, with each sub-bank loaded at one node. The top's own analysis reads 18.99% and 26.14%, and 1.78% and 1.72% on the present grid at the grid stage (estimate) | `s15`, `ea02e53`. release run. `pdb6`. Grid stage, `c173735` |
-| DRC and LVS | no class of DRC error beyond a stock block's | present sub-bank: LVS finds 29 shorts at the markers of its unfinished detailed route. Release run: sub-bank DRC and LVS pass. Top LVS passes, DRC has 923 M6.W.2 and 100 V7.M7.EN.1 markers at the grid's via stacks. The present grid alone passes sign-off's deck on the same windows (its cells not placed) | `s15`, `ea02e53`. Release run. `pdb6`. `t6`'s grid stage |
-| Detailed route | no violation | sub-bank 10 M4 spacing markers at abutting macro pins, top none. Present sub-bank: 246 markers after 11 passes and 296 after the ECO, most at the top corner of `u_check_a0`'s pin edge. Present top: not routed (run `t7` stopped in its second pass) | release run. `pdb6`. `s15`, `ea02e53`. `t7`, `3f2a044` |
-| Clock rules | port registers within 44.45 ps of their mean, clock slew at most 60 ps at TT | sub-bank met (`s15`, sign-off; release run 64.6 ps on 1 of 572 and 31 pins over). Top 53.1 ps (101 of 1,734) and 1 pin over (203.1 ps, reset synchronizer) | `s15`, `ea02e53`. `pdb6` |
-| Slew and capacitance | 320 ps slew at SS | sub-bank 17 slew misses at SS (worst 559 ps) and 7 at TT and FF, no capacitance miss (release run: 804 and 1). Top 155 slew misses | `s15`, `ea02e53`. `pdb6` |
+| Static IR drop | 3% per rail, 0.5% in the sub-bank and 2.5% in the top | sub-bank 0.38% on VDD and 0.37% on VSS at `u_check_b0` (`s20c`, sign-off), 1.04% in the release run. Top 10.37% on VDD and 12.12% on VSS, with each sub-bank loaded at one node. The top's own analysis reads 18.99% and 26.14%, and 1.78% and 1.72% on the present grid at the grid stage (estimate) | `s20c`, `e6c9ccd`. Release run. `pdb6`. Grid stage, `c173735` |
+| DRC and LVS | no class of DRC error beyond a stock block's | present sub-bank: DRC passes on the deck's 76 of 378 windows, LVS finds 26 shorts at the 94 markers of its ECO's route. Release run: sub-bank DRC and LVS pass. Top LVS passes, DRC has 923 M6.W.2 and 100 V7.M7.EN.1 markers at the grid's via stacks. The present grid alone passes sign-off's deck on the same windows (its cells not placed) | `s20c`, `e6c9ccd`. Release run. `pdb6`. `t6`'s grid stage |
+| Detailed route | no violation | sub-bank 10 M4 spacing markers at abutting macro pins, top none. Present sub-bank: 98 markers after the route's 8 passes and 94 after the ECO's, at the corners of the macros' pin edges and in the left channel. Present top: not routed (run `t8` stopped in its fourth pass, 7,563 markers after the third) | release run. `pdb6`. `s20c`, `e6c9ccd`. `t8`, `6dfb830` |
+| Clock rules | port registers within 44.45 ps of their mean, clock slew at most 60 ps at TT | sub-bank met (`s20c`, sign-off; release run 64.6 ps on 1 of 572 and 31 pins over). Top 53.1 ps (101 of 1,734) and 1 pin over (203.1 ps, reset synchronizer) | `s20c`, `e6c9ccd`. `pdb6` |
+| Slew and capacitance | 320 ps slew at SS | sub-bank 7 slew misses at SS (worst 586 ps, on a net that the ECO's route lengthened) and 1 at TT and FF, no capacitance miss (release run: 804 and 1). Top 155 slew misses | `s20c`, `e6c9ccd`. `pdb6` |
 | Flat timing across both levels | no violation | fails in all four sessions: func SS setup -291.6 ps inside the sub-banks and -22.1 ps across the pins, hold -39.7 ps. Func FF hold -21.9 ps (-16.6 ps across the pins). Shift hold -40.6 ps at SS, -24.4 ps at FF | `checks/flat_timing.sh`, `pdb6` |
 | Mutants and coverage | at least 85% of mutants (70% in control), 90% of lines and branches | top 30 of 30 (20 of 20 in control), 94.7% of lines, 98.4% of branches. Sub-bank 30 of 30, 96.55% and 100% | sign-off, `efbd130`. Release run |
 | Four-state simulation | no control output unknown after reset | none over 550 cycles, and the case without the AXI read valid's reset fails | `make four-state`, `1ce34b8` |
 | Scan chains | every chain shifts | all 28 chains pass, and the case with two flops swapped fails | `make scan-sim`, release run and `pdb6` |
-| `signoff`, sub-bank | SIGNOFF PASS | Present design (`s15`, layout and timing checks only): SIGNOFF FAIL. Slack, electrical and routing open, DRC (13 markers beyond the stock classes) and LVS (29 shorts) fail at the unfinished route's markers, clocks and IR pass. Release run: SIGNOFF OPEN, 23 checks pass | `s15`, `ea02e53`. Release run, `417be04` |
+| `signoff`, sub-bank | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass, slack, DRC, IR and clocks among them. It failed on the pending rows of slack and DRC, which had nothing left to carry and were then removed, so the committed pending list leaves routing, LVS and electrical open. Release run: SIGNOFF OPEN, 23 checks pass | `s20c`, `e6c9ccd`. Release run, `417be04` |
 | `signoff`, top | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass. Clocks failed on an older pending list and stands open with the current one. The ir, drc, slack, electrical and levels checks are open | `pdb6`, `da2a3ae` |
 
 ## Closed and open
@@ -60,18 +60,15 @@ routing layers and SLVT share are met, as are, in the release run and `pdb6`, LV
 sub-bank and the top's detailed route, and the four-state simulation and the scan chains. `make views` builds the hand-off views from the routed runs, and the
 integration notes and the first-beat latency table are in `doc/`.
 
-Timing, clock skew and slew, IR drop, the top's DRC, flat timing and both sign-off verdicts are open. Each miss stands
-with its figure in `signoff/pending`. The sub-bank's present read path and clock tree have one routed run, `s15`
-(`ea02e53`): its global route stage finishes in 20 minutes at -72.7 ps, and sign-off on its finished layout reads
--36.8 ps setup at SS on 3 endpoints (-293.9 ps on 879 in the release run), with hold, clock skew and slew, and IR drop
-(0.38%) met and 17 slew misses. Its detailed route does not converge: 246 markers remain after 11 passes and 296 after
-the ECO, most of them at the top corner of `u_check_a0`'s pin edge, where the macro's address, enable and clock pins
-end among extra M5 strap pairs, so its routing, DRC and LVS fail. Keeping more capacity back at global route
-(runs `s14` and `s16`) sent the repair's buffers on detours of up to 1.8 ns. The top's present floorplan reads -6.9 ps
-at global route (run `t6`, estimate). Its detailed route's first pass ran twelve times slower than the release run's,
-about five times because of the mesh chain's routing rule, which the route stage now clears. The first pass then took
-55 minutes (run `t7`), but no top route has finished on this floorplan. The ECO stage now routes only the changed nets and their neighbours, and
-starts again with the nets of any pin that the router reports without access. The history and the figures of each
+The sub-bank meets setup and hold at every corner in both modes, clock skew and slew, IR drop and DRC at sign-off
+(run `s20c`), and every check of function and logic passes. It is not signed off: its ECO's route leaves 94
+markers, at the corners of the macros' pin edges and in the left channel's way AND-OR, so routing and LVS fail, and 7
+pins miss the slew limit at SS, the worst on a net that the ECO's route lengthened after its repair. The extra M5
+strap pairs now cover only the check macros and row ends that they feed, which took the global route stage from
+-72.7 ps to -0.8 ps and the route's markers from 325 to 98 after eight passes. The top's timing, clock skew, slew,
+IR drop and DRC, flat timing and both sign-off verdicts are open. The top's present floorplan reads -6.1 ps at global
+route (run `t8`, estimate), and its detailed route has not finished: `t8` stood at 7,563 markers after three passes.
+Each miss stands with its figure in `signoff/pending`. The history and the figures of each
 run are in [Status of the design](runs/status.rst) and the run records in `runs/`.
 
 ## Build and check
