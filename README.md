@@ -14,7 +14,7 @@ edge to the east edge, and the south edge's wires cross `u_subbank1`.
 
 ## Targets and results
 
-The design is **not signed off**. This README describes the checkout at commit `COMMIT`. The sub-bank's
+The design is **not signed off**. This README describes the checkout at commit `2e8a3f6`. The sub-bank's
 sign-off figures come from run `s20c` (the ECO database of run `s20b`, flow of `e6c9ccd` with its detailed routes ended
 at 7 iterations as a run setting), and the top's from run `pdb6` (the release run's top through the ECO stage of
 `da2a3ae`, on the release run's sub-bank). For the top's present floorplan and grid, runs `t6` (`4c5b83d`) and `t8`
