@@ -370,8 +370,8 @@ end of a macro's pin edge, where the pins run to the macro's corner.
 A clean-up round, which destroys the wires of the nets at the ECO route's
 markers and routes them again (a scratch script, not committed), ran on
 s20b's database after s20c was copied from it. Its first pass read 1,079
-markers and its second 204, and it had not finished when the session
-ended.
+markers and its second 204. It was stopped there to free the machine for
+CI, so whether such a round ends below the ECO route's 94 is not known.
 
 Next steps: a slew repair after the ECO's route, and routing room at the
 ends of the macros' pin edges.
