@@ -355,8 +355,10 @@ jobs in 23 min:
        crossings and structure pass
 
 The verdict was SIGNOFF FAIL only because the pending rows of slack and
-DRC had nothing under them, and both rows are removed. With the present
-list the run is open on routing, LVS and electrical.
+DRC had nothing under them, and both rows are removed. A second run on
+s20c with the committed list (``--only slack,electrical,lvs,drc``) gave
+slack and DRC PASS and electrical and LVS OPEN, so a whole run would be
+open on routing, LVS and electrical.
 
 The ECO's slew repair read 356.7 ps at ``_16245_/A2`` before its route,
 and the ECO's route then laid that net longer (585.7 ps at sign-off), so
