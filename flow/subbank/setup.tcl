@@ -112,6 +112,52 @@ proc extra_straps {} {
   return $straps
 }
 
+# corners where routes turn
+# the channels' wires turn round the open top corners of the top macros
+# into the band and into the right stack's open row. Run s20's last 94
+# markers stood at three such corners (u_data_b2's two, u_check_a0's channel
+# side), most of them shorts into a macro's edge, where the global route had
+# filled the channels' vertical tracks up to the corner and the placer had
+# packed cells up to the halo. A box on each such corner keeps global route
+# capacity back and takes cells out.
+set corner_box 8.0
+set corner_density 25
+set corner_adjustment 0.45
+
+# boxes centred on each macro corner that is open above and on both sides
+# and not on the core's edge
+proc turning_corners {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend boxes [$inst getBBox]
+  }
+  proc inside_macro {boxes x y} {
+    foreach box $boxes {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set probe [ord::microns_to_dbu 0.5]
+  set half [ord::microns_to_dbu [expr {$::corner_box / 2}]]
+  set corners {}
+  foreach box $boxes {
+    set y [$box yMax]
+    foreach {x outward} [list [$box xMin] -1 [$box xMax] 1] {
+      if {$x <= [$core xMin] || $x >= [$core xMax] || $y >= [$core yMax]} continue
+      if {[inside_macro $boxes [expr {$x + $outward * $probe}] [expr {$y - $probe}]]
+          || [inside_macro $boxes [expr {$x + $outward * $probe}] [expr {$y + $probe}]]
+          || [inside_macro $boxes [expr {$x - $outward * $probe}] [expr {$y + $probe}]]} continue
+      lappend corners [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+    }
+  }
+  return $corners
+}
+
 # constraints by mode
 set sdc_modes {func shift}
 
@@ -144,9 +190,9 @@ set write_abstract 1
 # against 10 minutes and -202 ps at the values below.
 set routing_adjustments {M2 0.15 M3 0.05 M4 0.15 M5 0.05}
 
-# the router's last iterations worked 40 minutes on the final ten markers
-# between abutting macro pins, which the ECO stage's reroute meets again.
-# The markers are written every second iteration to show where a route
-# stalls.
-set detailed_route_options {-droute_end_iter 30 -drc_report_iter_step 2}
+# the route ends after eight iterations. In run s20 the ninth took 17
+# minutes and left all of the eighth's 75 markers, which the ECO stage's
+# route meets again with the ECO's nets. The markers are
+# written every second iteration to show where a route stalls.
+set detailed_route_options {-droute_end_iter 8 -drc_report_iter_step 2}
 set detailed_route_cleared_rules {}
