@@ -89,7 +89,12 @@ set block_libs [dict create ss [glob -nocomplain $build_root/subbank/subbank_ss.
 set block_port_latency $build_root/subbank/port_latency_ss.tcl
 
 # placement
-set place_density 0.60
+# the crossbar's cells gather at the spine's centre. At 0.60 run t8 packed
+# them to 0.71 in 10 um bins there, with the global route's map at full use,
+# while the spine's outer thirds held under 0.1, and its detailed route took
+# 55 and 67 minutes for its first two passes and left 7,563 markers after
+# three
+set place_density 0.45
 set write_abstract 0
 
 # global route options
@@ -107,7 +112,9 @@ set routing_adjustments {M2-M5 0.25 M6-M7 0.10}
 # the router stops after 24 iterations because 12 left 14 markers in the
 # spine's centre in run pdb3. The first two iterations take most of the time
 # (86 minutes at 8 threads) and the later ones under two minutes each.
-set detailed_route_options {-droute_end_iter 24}
+# The markers are written every second iteration to show where a route
+# stalls.
+set detailed_route_options {-droute_end_iter 24 -drc_report_iter_step 2}
 
 # routing rules cleared ahead of the detailed route
 # the mesh chain's rule repeats the kit's widths and spacings and only steers
