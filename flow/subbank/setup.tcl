@@ -118,14 +118,17 @@ proc extra_straps {} {
 # markers stood at three such corners (u_data_b2's two, u_check_a0's channel
 # side), most of them shorts into a macro's edge, where the global route had
 # filled the channels' vertical tracks up to the corner and the placer had
-# packed cells up to the halo. A box on each such corner keeps global route
-# capacity back and takes cells out.
+# packed cells up to the halo. The open area round each such corner keeps
+# global route capacity back and takes cells out. Boxes that also covered
+# the macros (run s21) left M5 over the check macros, between the extra
+# straps, without capacity: 15 gcells overflowed there.
 set corner_box 8.0
 set corner_density 25
-set corner_adjustment 0.45
+set corner_adjustment 0.30
 
-# boxes centred on each macro corner that is open above and on both sides
-# and not on the core's edge
+# for each macro corner that is open above and on both sides and not on the
+# core's edge, two boxes outside the macros: one over the macro's top edge
+# and one beside its side edge
 proc turning_corners {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -152,7 +155,9 @@ proc turning_corners {} {
       if {[inside_macro $boxes [expr {$x + $outward * $probe}] [expr {$y - $probe}]]
           || [inside_macro $boxes [expr {$x + $outward * $probe}] [expr {$y + $probe}]]
           || [inside_macro $boxes [expr {$x - $outward * $probe}] [expr {$y + $probe}]]} continue
-      lappend corners [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+      set outer [expr {$x + $outward * $half}]
+      lappend corners [list [expr {min($x - $half, $x + $half)}] $y [expr {max($x - $half, $x + $half)}] [expr {$y + $half}]]
+      lappend corners [list [expr {min($x, $outer)}] [expr {$y - $half}] [expr {max($x, $outer)}] $y]
     }
   }
   return $corners
