@@ -81,10 +81,17 @@ $(BUILD)/$(1)/.extract.hash: FORCE $(BUILD)/$(1)/5_route.odb flow/lib/setup.tcl 
 	$$(content_hash)
 $(BUILD)/$(1)/5_route.spef: $(BUILD)/$(1)/.extract.hash
 	BLOCK=$(1) STAGE=5_route $$(OPENROAD) -log $(BUILD)/$(1)/logs/5_extract.log flow/lib/extract.tcl
+# a second round repairs on the extraction of the first round's route,
+# whose rerouted nets can come out longer (run s20c: a slew of 356.7 ps
+# before its route, 585.7 ps after), and routes again the nets at or near
+# the markers that the first round's route left
 ifneq ($(wildcard flow/$(1)/eco.tcl),)
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/.eco.hash
 	BLOCK=$(1) $$(OPENROAD) -log $(BUILD)/$(1)/logs/5_eco.log flow/lib/eco.tcl
 	flow/lib/eco_route.sh $(1)
+	BLOCK=$(1) STAGE=5_eco $$(OPENROAD) -log $(BUILD)/$(1)/logs/5_extract_eco.log flow/lib/extract.tcl
+	BLOCK=$(1) ECO_ROUND=2 $$(OPENROAD) -log $(BUILD)/$(1)/logs/5_eco_2.log flow/lib/eco.tcl
+	ECO_ROUND=2 flow/lib/eco_route.sh $(1)
 else
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/.eco.hash
 	cp $(BUILD)/$(1)/5_route.odb $$@

@@ -1,5 +1,9 @@
 source flow/lib/setup.tcl
-load_database 5_route
+
+# round 1 repairs the route, round 2 the first round's own route
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set routed_stage [expr {$round == 1 ? "5_route" : "5_eco"}]
+load_database $routed_stage
 source flow/$block_name/clock.tcl
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -8,11 +12,11 @@ unset_case_analysis [get_ports scan_en]
 set design_block [ord::get_db_block]
 
 # routed parasitics, extracted in a separate session
-read_spef $build_dir/5_route.spef
+read_spef $build_dir/$routed_stage.spef
 
 set report $report_dir/5_eco.txt
-set channel [open $report w]
-puts $channel "before the ECO, on the routed wires"
+set channel [open $report [expr {$round == 1 ? "w" : "a"}]]
+puts $channel "round $round, before the ECO, on the routed wires"
 close $channel
 report_wns -max >> $report
 report_tns -max >> $report
@@ -117,9 +121,19 @@ dict for {name inst} $neighbours {
 # nets at the route's remaining markers
 # they are routed again with the others, from scratch around the routed
 # wires, because the detailed route's last passes repair such nets in place
-# and in run s15 kept over 200 markers in two corners for many passes
+# and in run s15 kept over 200 markers in two corners for many passes. With
+# them go the signal nets whose wires pass within a micron of a marker, so
+# that the router has room to lay the spot out anew: in run s20b the
+# marker nets alone came back to 94 markers at the same corners, and a
+# second round with the nets near them (1,405) left 28 (run s20x).
 set marker_nets 0
+set windows 0
 set marker_report $report_dir/5_route_drc.rpt
+file delete $report_dir/5_eco_drc_previous.rpt
+if {$round > 1} {
+  file rename -force $report_dir/5_eco_drc.rpt $report_dir/5_eco_drc_previous.rpt
+  set marker_report $report_dir/5_eco_drc_previous.rpt
+}
 if {[file exists $marker_report]} {
   set channel [open $marker_report]
   set markers [read $channel]
@@ -132,6 +146,59 @@ if {[file exists $marker_report]} {
     if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
     dict set rerouted [$net getName] $net
     incr marker_nets
+  }
+  # micron bins within a micron of each marker
+  set bin [ord::microns_to_dbu 1.0]
+  set near_bins {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline \
+      {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $markers] {
+    incr windows
+    for {set i [expr {int(floor($x0)) - 1}]} {$i <= int(floor($x1)) + 1} {incr i} {
+      for {set j [expr {int(floor($y0)) - 1}]} {$j <= int(floor($y1)) + 1} {incr j} {
+        dict set near_bins $i,$j 1
+      }
+    }
+  }
+  if {[dict size $near_bins] > 0} {
+    set decoder [odb::dbWireDecoder]
+    foreach net [$design_block getNets] {
+      if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $rerouted [$net getName]]} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      # each segment's bins, from the path points of the wire
+      $decoder begin $wire
+      set found 0
+      set last {}
+      while {!$found && [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        # a path, a junction or a short starts a new run of points
+        if {$op <= $odb::dbWireDecoder_VWIRE} {
+          set last {}
+          continue
+        }
+        if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+        set point [$decoder getPoint]
+        if {$last eq {}} {
+          set last $point
+        }
+        set i0 [expr {min([lindex $last 0], [lindex $point 0]) / $bin}]
+        set i1 [expr {max([lindex $last 0], [lindex $point 0]) / $bin}]
+        set j0 [expr {min([lindex $last 1], [lindex $point 1]) / $bin}]
+        set j1 [expr {max([lindex $last 1], [lindex $point 1]) / $bin}]
+        for {set i $i0} {!$found && $i <= $i1} {incr i} {
+          for {set j $j0} {$j <= $j1} {incr j} {
+            if {[dict exists $near_bins $i,$j]} {
+              set found 1
+              break
+            }
+          }
+        }
+        set last $point
+      }
+      if {$found} {
+        dict set rerouted [$net getName] $net
+        incr marker_nets
+      }
+    }
   }
 }
 
@@ -148,7 +215,7 @@ dict for {name net} $rerouted {
 set channel [open $report a]
 puts $channel "cells before the ECO: [dict size $routed_cells], after: [llength [$design_block getInsts]]"
 puts $channel "new cells: $new_cells, moved: $moved_cells, resized: $resized_cells, unchanged neighbours: [dict size $neighbours]"
-puts $channel "nets routed again: [dict size $rerouted], $changed_nets of them on changed cells and $marker_nets more at the route's markers; wires destroyed: $destroyed"
+puts $channel "nets routed again: [dict size $rerouted], $changed_nets of them on changed cells and $marker_nets more at or near the route's $windows markers; wires destroyed: $destroyed"
 close $channel
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 

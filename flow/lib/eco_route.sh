@@ -11,7 +11,7 @@ rm -f $access
 # net that the ECO did not touch: that net's wires go too, and the route
 # starts again from the ECO's database
 for attempt in 1 2 3 4 5 6; do
-  log=$logs/5_eco_route_$attempt.log
+  log=$logs/5_eco_route_${ECO_ROUND:-1}_$attempt.log
   if BLOCK=$block openroad -exit -no_init -no_splash -threads $threads -log $log flow/lib/eco_route.tcl; then
     exit 0
   fi

@@ -43,8 +43,13 @@ set drc_report $report_dir/5_eco_drc.rpt
 file delete $drc_report
 if {$unrouted > 0} {
   detailed_route -output_drc $drc_report -verbose 1 {*}$detailed_route_options
-} elseif {[file exists $report_dir/5_route_drc.rpt]} {
-  file copy -force $report_dir/5_route_drc.rpt $drc_report
+} else {
+  foreach previous {5_eco_drc_previous.rpt 5_route_drc.rpt} {
+    if {[file exists $report_dir/$previous]} {
+      file copy -force $report_dir/$previous $drc_report
+      break
+    }
+  }
 }
 set violations 0
 if {[file exists $drc_report]} {
