@@ -15,19 +15,6 @@ foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# capacity kept at the corners where routes turn
-if {[info procs turning_corners] ne ""} {
-  set first [[[ord::get_db_tech] findLayer $min_routing_layer] getRoutingLevel]
-  set last [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
-  foreach box [turning_corners] {
-    set region [lmap value $box {ord::dbu_to_microns $value}]
-    for {set level $first} {$level <= $last} {incr level} {
-      set_global_routing_region_adjustment $region -layer [[[ord::get_db_tech] findRoutingLayer $level] getName] \
-        -adjustment $corner_adjustment
-    }
-  }
-}
-
 # global route
 # a congested result is kept for its map and fails the stage at the end
 set congestion_report $report_dir/5_congestion.rpt

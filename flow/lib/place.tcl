@@ -8,14 +8,6 @@ buffer_ports
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
-# partial blockages steer global placement only, since the legalizer and
-# check_placement take them as hard and flag the fixed cells inside them
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-
 # electrical repair in LVT
 # SLVT is left to timing repair. The repair runs ahead of the stitch because
 # repair_design crashed (dbModITerm::getParent) on the network that the

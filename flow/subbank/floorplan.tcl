@@ -88,12 +88,6 @@ if {$placed != 14} {
 }
 insert_taps
 
-# fewer cells at the corners where routes turn
-foreach box [turning_corners] {
-  set blockage [odb::dbBlockage_create $design_block {*}$box]
-  $blockage setMaxDensity $corner_density
-}
-
 # buses into both stacks, a buffer per stack
 # each write data, address and write enable bit feeds subarrays in both
 # channels, which meet only through the port band. A buffer per stack, fixed

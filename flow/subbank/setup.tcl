@@ -112,57 +112,6 @@ proc extra_straps {} {
   return $straps
 }
 
-# corners where routes turn
-# the channels' wires turn round the open top corners of the top macros
-# into the band and into the right stack's open row. Run s20's last 94
-# markers stood at three such corners (u_data_b2's two, u_check_a0's channel
-# side), most of them shorts into a macro's edge, where the global route had
-# filled the channels' vertical tracks up to the corner and the placer had
-# packed cells up to the halo. The open area round each such corner keeps
-# global route capacity back and takes cells out. Boxes that also covered
-# the macros (run s21) left M5 over the check macros, between the extra
-# straps, without capacity: 15 gcells overflowed there.
-set corner_box 8.0
-set corner_density 25
-set corner_adjustment 0.30
-
-# for each macro corner that is open above and on both sides and not on the
-# core's edge, two boxes outside the macros: one over the macro's top edge
-# and one beside its side edge
-proc turning_corners {} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    lappend boxes [$inst getBBox]
-  }
-  proc inside_macro {boxes x y} {
-    foreach box $boxes {
-      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-        return 1
-      }
-    }
-    return 0
-  }
-  set probe [ord::microns_to_dbu 0.5]
-  set half [ord::microns_to_dbu [expr {$::corner_box / 2}]]
-  set corners {}
-  foreach box $boxes {
-    set y [$box yMax]
-    foreach {x outward} [list [$box xMin] -1 [$box xMax] 1] {
-      if {$x <= [$core xMin] || $x >= [$core xMax] || $y >= [$core yMax]} continue
-      if {[inside_macro $boxes [expr {$x + $outward * $probe}] [expr {$y - $probe}]]
-          || [inside_macro $boxes [expr {$x + $outward * $probe}] [expr {$y + $probe}]]
-          || [inside_macro $boxes [expr {$x - $outward * $probe}] [expr {$y + $probe}]]} continue
-      set outer [expr {$x + $outward * $half}]
-      lappend corners [list [expr {min($x - $half, $x + $half)}] $y [expr {max($x - $half, $x + $half)}] [expr {$y + $half}]]
-      lappend corners [list [expr {min($x, $outer)}] [expr {$y - $half}] [expr {max($x, $outer)}] $y]
-    }
-  }
-  return $corners
-}
-
 # constraints by mode
 set sdc_modes {func shift}
 
