@@ -612,6 +612,66 @@ macros.
      - 0
      - 7,563
      - not read
+   * - corner boxes over the macros (s21)
+     - c22f80d, acf2a97
+     - subbank
+     - global route, failed on overflow
+     - -83.7
+     - -109
+     - -1.5
+     - 15
+     - not run
+     - not read
+   * - corner boxes beside the macros (s21b)
+     - 07c42bd
+     - subbank
+     - global route, failed on overflow
+     - -507.1
+     - -4,061
+     - -17.4
+     - 125
+     - not run
+     - not read
+   * - second ECO round on s20c (s20x)
+     - 940aba8
+     - subbank
+     - ECO route (flow's extraction before it)
+     - 0.0 (met)
+     - 0
+     - -3.0
+     - 0
+     - 28
+     - not read
+   * - third ECO round on s20x
+     - 940aba8
+     - subbank
+     - ECO route
+     - 0.0 (met)
+     - 0
+     - -2.8
+     - 0
+     - 85
+     - not read
+   * - top at density 0.45 on run s20c's views (t9)
+     - ad27c61
+     - bank
+     - global route
+     - 0.0 (met)
+     - 0
+     - +8.0
+     - 0
+     - not run
+     - not read
+   * - t9 detailed route
+     - ad27c61
+     - bank
+     - detailed route, 11 iterations in 181 min
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
 
 Records
 -------

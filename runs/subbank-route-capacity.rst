@@ -377,3 +377,69 @@ CI, so whether such a round ends below the ECO route's 94 is not known.
 
 Next steps: a slew repair after the ECO's route, and routing room at the
 ends of the macros' pin edges.
+
+Corner boxes (s21, s21b)
+------------------------
+
+Runs s21 (c22f80d with acf2a97) and s21b (07c42bd) tried to give the
+router room at the corners where the remaining markers stand: a partial
+placement blockage of 25% and a global route adjustment on M2 to M5 in
+8 um boxes at the seven open top corners of the top macros. Both started
+from s20's synthesis at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Boxes
+     - Setup before the stage's repair
+     - After it
+     - Hold
+     - Overflow
+   * - s20
+     - none
+     - -123.0 ps
+     - -0.8 ps
+     - -3.2 ps
+     - 0
+   * - s21
+     - centred on each corner, over the macros too, 0.45
+     - -273.3 ps
+     - -83.7 ps
+     - -1.5 ps
+     - 15 gcells, all on M5 over ``u_check_a0``
+   * - s21b
+     - the open area beside and above each corner only, 0.30
+     - -1,281.2 ps
+     - -507.1 ps
+     - -17.4 ps
+     - 125 in 37 gcells
+
+In s21 the boxes left M5 over the check macro, between the extra strap
+pairs, without capacity. In s21b, with the boxes kept off the macros, the
+overflow and the setup miss grew: the corners are funnels for traffic that
+has no other way between the left channel, the band and the right stack's
+open row, so capacity taken there moves the overflow and lengthens the
+wires. The boxes are removed (bcad6a7); the route's end at eight
+iterations stays. Neither run reached a detailed route.
+
+Second ECO round (s20x)
+-----------------------
+
+940aba8 adds a second ECO round: the first round's route is extracted, the
+block's repairs run again on it, and the nets at the markers and every
+signal net with wires within a micron of one are routed again with the
+repaired nets. Run s20x ran that round on s20c's ECO database (flow of
+940aba8, 6 threads). The round read 7 slew misses and hold -2.97 ps on
+the extracted wires, added 12 cells and routed 1,486 nets again (1,405 of
+them near the 94 markers). Its route took 78 min for eight passes:
+9,035, 1,307, 216, 162, 109, 77, 28 and 28 markers.
+
+A third round on that result (the same script) routed 1,061 nets again
+(1,011 near the 28 markers) and ended at 85 markers, so the rounds do not
+converge, and the flow keeps two. The worst slew pin of s20c,
+``_16245_/A2``, still read 555.4 ps on the second round's extracted
+wires: the repair left it, for a reason not yet read. s20x was not taken
+through the finish stage or sign-off, so s20c's sign-off figures stand.
+The markers that remain after the second round lie in the left channel
+near (50, 105) um (11) and at ``u_data_b2``'s top left corner (9).

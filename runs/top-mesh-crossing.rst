@@ -582,3 +582,44 @@ markers and stands at 1.8 times the release run's count after three passes.
 The top's route writes no marker report between passes, so where they lie
 is not known. The run was stopped at the end of the session in its fourth
 pass, and the top still has no routed database on this floorplan.
+
+Run t9: placement density 0.45
+------------------------------
+
+Run t8 packed the crossbar to 0.71 cell density in 10 um bins at the
+spine's centre (x 270 to 280 um), with the global route's map at full use
+there, while the spine's outer thirds held under 0.1. Run t9 (ad27c61,
+7 threads, on run s20c's sub-bank views) placed at a density of 0.45 in
+place of 0.60, with t8's flow otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t8 (0.60)
+     - t9 (0.45)
+   * - setup before the global route stage's repair
+     - not read
+     - -24.0 ps
+   * - after it (estimates)
+     - -6.1 ps
+     - met (WNS 0.00)
+   * - hold
+     - +6.5 ps
+     - +8.0 ps
+   * - overflow
+     - 0
+     - 0
+   * - global route stage
+     - 75 min
+     - 32 min
+   * - detailed route markers by pass
+     - 17,938, 8,477, 7,563, stopped
+     - 14,867, 6,051, 5,508, 823, 259, 113, 55, 55, 1, 1, 0
+   * - detailed route time
+     - over 145 min for three passes
+     - 181 min for eleven
+
+t9 is the first top on the present floorplan and grid with a complete
+detailed route. Its ECO, finish stage and sign-off were not run in this
+session.
