@@ -14,7 +14,7 @@ edge to the east edge, and the south edge's wires cross `u_subbank1`.
 
 ## Targets and results
 
-The design is **not signed off**. This README describes the checkout at commit `2e8a3f6`. The sub-bank's
+The design is **not signed off**. This README describes the checkout at commit `54c9528`; its sign-off figures are unchanged from commit `2e8a3f6`. The sub-bank's
 sign-off figures come from run `s20c` (the ECO database of run `s20b`, flow of `e6c9ccd` with its detailed routes ended
 at 7 iterations as a run setting), and the top's from run `pdb6` (the release run's top through the ECO stage of
 `da2a3ae`, on the release run's sub-bank). For the top's present floorplan and grid, runs `t6` (`4c5b83d`) and `t8`
@@ -43,7 +43,7 @@ pin rests on the typical-only SRAM view.
 | SLVT share | at most 25% of cells | sub-bank 0.00% (1 of 21,500), top 7.51% (1,734 of 23,074) | `targets-check`, `pdb6` |
 | Static IR drop | 3% per rail, 0.5% in the sub-bank and 2.5% in the top | sub-bank 0.38% on VDD and 0.37% on VSS at `u_check_b0` (`s20c`, sign-off), 1.04% in the release run. Top 10.37% on VDD and 12.12% on VSS, with each sub-bank loaded at one node. The top's own analysis reads 18.99% and 26.14%, and 1.78% and 1.72% on the present grid at the grid stage (estimate) | `s20c`, `e6c9ccd`. Release run. `pdb6`. Grid stage, `c173735` |
 | DRC and LVS | no class of DRC error beyond a stock block's | present sub-bank: DRC passes on the deck's 76 of 378 windows, LVS finds 26 shorts at the 94 markers of its ECO's route. Release run: sub-bank DRC and LVS pass. Top LVS passes, DRC has 923 M6.W.2 and 100 V7.M7.EN.1 markers at the grid's via stacks. The present grid alone passes sign-off's deck on the same windows (its cells not placed) | `s20c`, `e6c9ccd`. Release run. `pdb6`. `t6`'s grid stage |
-| Detailed route | no violation | sub-bank 10 M4 spacing markers at abutting macro pins, top none. Present sub-bank: 98 markers after the route's 8 passes and 94 after the ECO's, at the corners of the macros' pin edges and in the left channel. Present top: not routed (run `t8` stopped in its fourth pass, 7,563 markers after the third) | release run. `pdb6`. `s20c`, `e6c9ccd`. `t8`, `6dfb830` |
+| Detailed route | no violation | sub-bank 10 M4 spacing markers at abutting macro pins, top none. Present sub-bank: 98 markers after the route's 8 passes and 94 after the ECO's, at the corners of the macros' pin edges and in the left channel. A second ECO round (flow of `940aba8`, run `s20x` on `s20c`) leaves 28, not yet signed off. Present top: routed clean, 0 markers after 11 passes (run `t9`, placement density 0.45; `t8` at 0.60 stopped at 7,563 after three) | release run. `pdb6`. `s20c`, `e6c9ccd`. `s20x`, `940aba8`. `t9`, `ad27c61` |
 | Clock rules | port registers within 44.45 ps of their mean, clock slew at most 60 ps at TT | sub-bank met (`s20c`, sign-off; release run 64.6 ps on 1 of 572 and 31 pins over). Top 53.1 ps (101 of 1,734) and 1 pin over (203.1 ps, reset synchronizer) | `s20c`, `e6c9ccd`. `pdb6` |
 | Slew and capacitance | 320 ps slew at SS | sub-bank 7 slew misses at SS (worst 586 ps, on a net that the ECO's route lengthened) and 1 at TT and FF, no capacitance miss (release run: 804 and 1). Top 155 slew misses | `s20c`, `e6c9ccd`. `pdb6` |
 | Flat timing across both levels | no violation | fails in all four sessions: func SS setup -291.6 ps inside the sub-banks and -22.1 ps across the pins, hold -39.7 ps. Func FF hold -21.9 ps (-16.6 ps across the pins). Shift hold -40.6 ps at SS, -24.4 ps at FF | `checks/flat_timing.sh`, `pdb6` |
@@ -66,8 +66,10 @@ markers, at the corners of the macros' pin edges and in the left channel's way A
 pins miss the slew limit at SS, the worst on a net that the ECO's route lengthened after its repair. The extra M5
 strap pairs now cover only the check macros and row ends that they feed, which took the global route stage from
 -72.7 ps to -0.8 ps and the route's markers from 325 to 98 after eight passes. The top's timing, clock skew, slew,
-IR drop and DRC, flat timing and both sign-off verdicts are open. The top's present floorplan reads -6.1 ps at global
-route (run `t8`, estimate), and its detailed route has not finished: `t8` stood at 7,563 markers after three passes.
+IR drop and DRC, flat timing and both sign-off verdicts are open. On the top's present floorplan, run `t9` (placement density 0.45) meets setup with +8.0 ps hold at global
+route (estimates) and its detailed route ends with no marker after 11 passes; its ECO and sign-off have not run. In the sub-bank, a
+second ECO round (run `s20x`) takes the ECO route's 94 markers to 28, and a third went back to 85; corner boxes at the macros
+(runs `s21`, `s21b`) overflowed the global route and were removed.
 Each miss stands with its figure in `signoff/pending`. The history and the figures of each
 run are in [Status of the design](runs/status.rst) and the run records in `runs/`.
 
