@@ -265,7 +265,9 @@ margins.
      - Each reset has its effect, and the register file is reset to 0 if
        both are held low together for the joint minimum length. The repair
        pointers are then disabled, and a line written while its way's
-       pointer was enabled is undefined afterwards.
+       pointer was enabled is undefined afterwards. Resets count as separate
+       only when the later pin falls at least 4 ``clk`` cycles after the
+       earlier one rises. Closer, the register file may be reset.
 
 A single pulse of 8 ``clk`` cycles on both pins meets all three minimum
 lengths and is the usual power-up reset. The mesh station

@@ -818,7 +818,9 @@ two ``clk`` cycles after the edge at which the receiver sampled the beat
 returns a value that includes it.
 
 When a write to a counter meets an event in the same cycle, the write wins,
-and for ``STATUS`` the event's set wins over the clear. At the ports this
+and a lane whose ``wstrb`` bit is 0 keeps its value from before that cycle,
+so the event is not counted. For ``STATUS`` the event's set wins over the
+clear. At the ports this
 gives a window. A flagged beat sampled before the edge of the write's address
 and data handshake is overwritten by the write, a beat sampled at or after
 the first edge at which ``BVALID`` is 1 is counted on top of the written
@@ -981,7 +983,9 @@ Both resets
 When both resets are asserted together for at least the joint minimum length,
 all registers of the register file are reset to 0. Each reset then also has
 the effect described above. If they overlap for less, the register file may or
-may not be reset. A joint reset disables all repair pointers, and a line
+may not be reset. Resets count as separate only when the later pin falls at
+least 4 ``clk`` cycles after the earlier one rises. Closer, the register file
+may be reset. A joint reset disables all repair pointers, and a line
 written with its way's pointer enabled is therefore undefined after it. A line
 written with its way's pointer disabled keeps its contents, because a disabled
 pointer moves no chunk whatever its index.
@@ -1042,7 +1046,8 @@ resource, or states that the order is free.
        a read or eviction at the earliest, or the edge after a fill's
        index-3 transfer
    * - requests on both ports to one sub-bank, accepted at the same edge
-     - round-robin, order free for a testbench, each returns a whole line
+     - round-robin by the bank's tie pointer (section Issue and order), each
+       returns a whole line
    * - a read and a fill of one line, the read accepted before the fill's
        index-0 transfer
      - the read returns the whole old line
