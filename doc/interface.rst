@@ -810,7 +810,9 @@ cycle add 2. An uncorrectable beat loads ``UE_ADDR`` when ``STATUS[1]`` is 0,
 and port 0 is taken first when both ports carry one in the same cycle. When
 ``STATUS[1]`` is already 1, or for the second uncorrectable beat of the same
 cycle, ``STATUS[2]`` is set instead and ``UE_ADDR`` keeps its value. Clearing
-``STATUS[1]`` lets the next uncorrectable beat load ``UE_ADDR``.
+``STATUS[1]`` lets the next uncorrectable beat load ``UE_ADDR``. An
+uncorrectable beat in the cycle of a clear of ``STATUS[1]`` counts as after
+the clear.
 
 Counters and status are updated in the cycle in which the return port drives
 the beat or one cycle later. An AXI read whose address handshake is at least

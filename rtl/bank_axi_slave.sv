@@ -46,6 +46,7 @@ module bank_axi_slave
   logic                  bvalid_q;
   logic [1:0]            bresp_q;
   logic                  write_done;
+  logic                  write_start;
 
   // handshake outputs are off from the first cycle of the axi reset
   assign s_axi_awready = write_ready_q && !axi_reset;
@@ -57,6 +58,10 @@ module bank_axi_slave
   // ready is registered and a master holds valid until the handshake
   assign write_done = write_pending_q && (write_seen_q == write_toggle_q);
 
+  // a master drops both valids as its reset starts, so the registered ready
+  // alone is no handshake
+  assign write_start = write_ready_q && s_axi_awvalid && s_axi_wvalid;
+
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
       write_ready_q <= 1'b0;
@@ -66,7 +71,7 @@ module bank_axi_slave
       bresp_q <= RESP_OKAY;
     end else begin
       write_ready_q <= !write_ready_q && !write_pending_q && !bvalid_q && s_axi_awvalid && s_axi_wvalid;
-      if (write_ready_q) begin
+      if (write_start) begin
         write_pending_q <= 1'b1;
         write_toggle_q <= !write_toggle_q;
       end else if (write_done) begin
@@ -80,7 +85,7 @@ module bank_axi_slave
   end
 
   always_ff @(posedge axi_clk) begin
-    if (write_ready_q) begin
+    if (write_start) begin
       write_address <= s_axi_awaddr;
       write_data <= s_axi_wdata;
       write_strobe <= s_axi_wstrb;

@@ -178,16 +178,20 @@ module bank_register_file
   end
 
   // status and first uncorrectable address
-  // an event's set wins over a clear in the same cycle
+  // an event's set wins over a clear in the same cycle, and an uncorrectable
+  // beat in the cycle of a clear of bit 1 counts as after the clear, so that
+  // it loads the address that bit 1 then reports
   logic [2:0] status_clear;
   logic [2:0] status_set;
   logic       any_uncorrectable;
+  logic       ue_logged;
 
   assign any_uncorrectable = |log_uncorrectable;
   assign status_clear = {3{status_write && write_strobe[0]}} & write_data[2:0];
+  assign ue_logged = status_q[1] && !status_clear[1];
   assign status_set[0] = |log_corrected;
   assign status_set[1] = any_uncorrectable;
-  assign status_set[2] = (any_uncorrectable && status_q[1]) || (&log_uncorrectable);
+  assign status_set[2] = (any_uncorrectable && ue_logged) || (&log_uncorrectable);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -200,7 +204,7 @@ module bank_register_file
   always_ff @(posedge clk) begin
     if (reset) begin
       ue_address_q <= '0;
-    end else if (any_uncorrectable && !status_q[1]) begin
+    end else if (any_uncorrectable && !ue_logged) begin
       if (log_uncorrectable[0]) begin
         ue_address_q <= {log_id[0], 3'd0, 1'b0, log_chunk[0], log_way[0], log_set[0]};
       end else begin
