@@ -139,7 +139,8 @@ PYTHON_EXE ?= python3
 
 # the top places and times the sub-bank by its finished views
 SUBBANK_VIEWS := $(BUILD)/subbank/subbank.lef $(BUILD)/subbank/subbank_ss.lib $(BUILD)/subbank/subbank_tt.lib \
-  $(BUILD)/subbank/subbank_ff.lib $(BUILD)/subbank/port_latency_ss.tcl
+  $(BUILD)/subbank/subbank_ff.lib $(BUILD)/subbank/subbank_ss_early.lib $(BUILD)/subbank/subbank_ff_early.lib \
+  $(BUILD)/subbank/port_latency_ss.tcl
 
 $(eval $(call block_stages,subbank,,,))
 $(eval $(call block_stages,bank,$(SUBBANK_VIEWS),$(BUILD)/subbank/subbank.lef,$(BUILD)/subbank/6_final.gds))
@@ -188,7 +189,8 @@ $(BUILD)/bank/bank.lef: $(BUILD)/bank/.abstract.hash
 
 # constraints for integration, one file a mode and corner (bank_func_ss.sdc)
 $(BUILD)/bank/.handoff_sdc.hash: FORCE $(BUILD)/bank/6_final.odb $(BUILD)/bank/6_final.spef flow/lib/setup.tcl \
-    flow/lib/handoff_sdc.tcl flow/bank/setup.tcl constraints/bank_func.sdc constraints/bank_shift.sdc $(SUBBANK_VIEWS)
+    flow/lib/handoff_sdc.tcl flow/bank/setup.tcl constraints/bank_func.sdc constraints/bank_shift.sdc $(SUBBANK_VIEWS) \
+    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/subbank/subbank_$(corner)_early.lib)
 	$(content_hash)
 $(BUILD)/bank/bank_%.sdc: $(BUILD)/bank/.handoff_sdc.hash
 	BLOCK=bank MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) \

@@ -216,6 +216,21 @@ if {[dict exists $figures clk registers] && [dict exists $figures axi_clk regist
   line [format "axi_clk registers against clk registers: mean %+.1f ps, from %+.1f to %+.1f ps" \
     [expr {[dict get $axi mean] - [dict get $core mean]}] \
     [expr {[dict get $axi min] - [dict get $core max]}] [expr {[dict get $axi max] - [dict get $core min]}]]
+
+  # worst paths between the two clocks, read with the constraints' allowance
+  # for skew between the pins; sign-off's timing check judges them
+  foreach {from to} {clk axi_clk axi_clk clk} {
+    foreach {delay check} {max setup min hold} {
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay]
+      if {![llength $paths]} {
+        lappend tree_faults "no $check path from $from to $to"
+        continue
+      }
+      set path [lindex $paths 0]
+      line [format "%-7s to %-7s %-5s worst slack %8.1f ps, %s to %s" $from $to $check [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
 }
 
 # the early feed of each sub-bank against its own insertion, when the

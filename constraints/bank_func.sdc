@@ -8,6 +8,14 @@ create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_p
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# skew between the clock pins
+# the chip may deliver axi_clk up to 25 ps early or late against clk, so the
+# paths between the two clocks carry 25 ps on top of the common uncertainty
+set_clock_uncertainty -from clk -to axi_clk -setup 52
+set_clock_uncertainty -from clk -to axi_clk -hold 33
+set_clock_uncertainty -from axi_clk -to clk -setup 52
+set_clock_uncertainty -from axi_clk -to clk -hold 33
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -154,9 +154,12 @@ README names.
      - medium
      - The ``axi_clk`` tree has the same insertion at its registers as the
        core registers, and a script of the project measures the skew
-       between the two trees at SS and FF.
+       between the two trees at SS and FF. The constraints allow 25 ps of
+       skew between the clock pins as inter-clock uncertainty, which the
+       integration notes give to the chip.
      - flat hold timing on the AXI and register file paths at SS and FF,
-       and the skew script
+       and the skew script, which also reports the worst path each way
+       between the two clocks
      - ``clock-check`` passes on run ``pdb6``, with the ``axi_clk``
        registers 2.5 ps early of the core registers' mean at SS and 1.5 ps
        late at FF. Flat timing on ``pdb6`` fails in all four sessions,

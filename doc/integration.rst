@@ -196,6 +196,16 @@ the paths between the two clocks as single-cycle paths of 889 ps and has no
 synchronizer on data. The chip must therefore deliver both clocks in phase at
 the pins. In ``shift`` both pins carry the same 5 ns clock in phase.
 
+An ``axi_clk`` edge may reach its pin at most 25 ps earlier or 25 ps later
+than the ``clk`` edge that it coincides with, in both modes and at every
+corner. The bank's constraints and the hand-off SDC carry this allowance as
+25 ps of inter-clock uncertainty on top of the common 27 ps (setup) and 8 ps
+(hold), on the paths in both directions, so the bank is closed against it. A
+larger skew is not covered. An ``axi_clk`` edge that arrives early shortens
+the hold margin of the registers that take data from ``axi_clk`` into
+``clk`` (among them the write handshake's toggle), and a hold miss there
+drops an AXI write while its response still reads OKAY.
+
 The port budgets count from the clock edge as it arrives, on average, at
 the bank's registers. The chip must therefore feed each clock pin early
 by the bank's mean insertion, so that the bank's registers see the edge

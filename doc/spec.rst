@@ -1004,9 +1004,12 @@ AXI clock tree
 
 The ``axi_clk`` tree has the same mean insertion at its registers as the core
 registers. Its tree is short, and buffers at its root add the difference at
-the slow corner to within one buffer. A script of the project measures the
-skew between the two trees at SS and FF, because the paths between the AXI
-slave and the register file have little hold margin otherwise.
+the slow corner to within one buffer. The chip may deliver ``axi_clk`` up to
+25 ps early or late against ``clk`` at the pins, and the constraints add
+this to the uncertainty of every path between the two clocks in both
+directions (52 ps setup, 33 ps hold), so the tree and the hold repair close
+those paths against it. A script of the project reports the offset between
+the two trees and the worst path each way at SS and FF.
 
 Scan
 ====

@@ -15,6 +15,9 @@ synth = "$build/bank/1_synth.v"
 odb = "$build/bank/$layout.odb"
 gds = "$build/bank/6_final.gds"
 
+# a macro takes one library per corner, so sign-off times the sub-bank's
+# outputs for hold by its latest clock-to-output, and flat timing across the
+# pins (checks/flat_timing.sh) is the binding hold check at the boundary
 [[macro]]
 name = "subbank"
 lef = "$build/subbank/subbank.lef"

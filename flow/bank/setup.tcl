@@ -83,6 +83,8 @@ set scan_chains 4
 set block_lefs [list $build_root/subbank/subbank.lef]
 set block_libs [dict create ss [glob -nocomplain $build_root/subbank/subbank_ss.lib] \
   ff [glob -nocomplain $build_root/subbank/subbank_ff.lib]]
+set block_early_libs [dict create ss [list $build_root/subbank/subbank_ss_early.lib] \
+  ff [list $build_root/subbank/subbank_ff_early.lib]]
 
 # mean clock latency of the sub-bank's port registers, which the top's tree
 # allows for (flow/lib/port_latency.tcl)

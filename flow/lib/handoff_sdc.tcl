@@ -10,6 +10,7 @@ set result_file $build_dir/${block_name}_${mode}_$sdc_corner.sdc
 foreach lef $block_lefs {
   set child [file rootname [file tail $lef]]
   dict set block_libs $sdc_corner [list [file dirname $lef]/${child}_$sdc_corner.lib]
+  dict set block_early_libs $sdc_corner [list [file dirname $lef]/${child}_${sdc_corner}_early.lib]
 }
 
 # the parasitics are read ahead of the constraints and the port drivers are

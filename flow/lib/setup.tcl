@@ -51,6 +51,14 @@ proc read_timing_views {{corners {ss ff}}} {
         read_liberty -corner $corner $lib
       }
     }
+
+    # each child's early view times its outputs for hold, since its plain
+    # view carries only the latest clock-to-output
+    if {[dict exists $::block_early_libs $corner]} {
+      foreach lib [dict get $::block_early_libs $corner] {
+        read_liberty -corner $corner -min $lib
+      }
+    }
   }
 }
 

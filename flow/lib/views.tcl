@@ -9,16 +9,11 @@ set view_corner $::env(CORNER)
 foreach lef $block_lefs {
   set child [file rootname [file tail $lef]]
   dict set block_libs $view_corner [list [file dirname $lef]/${child}_$view_corner.lib]
+  dict set block_early_libs $view_corner [list [file dirname $lef]/${child}_${view_corner}_early.lib]
 }
 
 read_db $build_dir/6_final.odb
 read_timing_views $view_corner
-
-# early views of the children, for the early arrivals
-foreach lef $block_lefs {
-  set child [file rootname [file tail $lef]]
-  read_liberty -corner $view_corner -min [file dirname $lef]/${child}_${view_corner}_early.lib
-}
 apply_settings
 
 # constraints without port drivers (PORT_DRIVERS=0), because the timing

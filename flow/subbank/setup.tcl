@@ -126,6 +126,7 @@ set scan_snake columns
 # views of hardened children
 set block_lefs {}
 set block_libs {ss {} ff {}}
+set block_early_libs {ss {} ff {}}
 
 # placement
 # the low density spreads the cells over most of the channels, the port band
