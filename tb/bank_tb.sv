@@ -36,6 +36,7 @@ module bank_tb;
     logic [31:0] data;
     int          start_cycle;
     int          handshake_cycle;
+    int          bvalid_cycle;
     int          response_cycle;
   } axi_result_t;
 
@@ -94,6 +95,15 @@ module bank_tb;
   logic                  s_axi_rready = 1'b0;
   logic [AXI_DATA_W-1:0] s_axi_rdata;
   logic [1:0]            s_axi_rresp;
+
+  // valids drop in the cycle axi_rst_n falls, as an AXI master's must
+  // this is an edge procedure, because Verilator updated an assign from the
+  // pin only at clk edges
+  always @(negedge axi_rst_n) begin
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+  end
 
   // mesh and scan
   logic [MESH_W-1:0]      mesh_east_in = '0;
@@ -303,6 +313,7 @@ module bank_tb;
         if (!axi_seen[0]) begin
           axi_seen[0] = 1'b1;
           axi_first_resp[0] = bresp;
+          axi_results[axi_current[0].tag].bvalid_cycle = cycle;
           if (bresp != expected) begin
             fail($sformatf("axi write to %02h bresp %0d, expected %0d", axi_current[0].address, bresp, expected));
           end
@@ -394,8 +405,8 @@ module bank_tb;
       fail("axi rvalid with no read outstanding");
     end
 
-    // requests are withdrawn once the pin is low and responses are given up
-    // once the reset is applied
+    // a request withdrawn by the reset pin is dropped, and responses are given
+    // up once the reset is applied
     for (int channel = 0; channel < 2; channel++) begin
       if ((!axi_rst_n && axi_state[channel] == 1) || (zero_required && axi_state[channel] == 2)) begin
         if (channel == 0 && axi_state[0] == 2 && !axi_seen[0]) begin
@@ -736,7 +747,7 @@ module bank_tb;
     op.delay = delay >= 0 ? delay : int'($urandom % 3);
     op.tag = next_tag;
     next_tag++;
-    axi_results[op.tag] = '{1'b0, 1'b0, 2'b00, 32'h0, 0, 0, 0};
+    axi_results[op.tag] = '{1'b0, 1'b0, 2'b00, 32'h0, 0, 0, 0, 0};
     axi_queue[write ? 0 : 1].push_back(op);
     return op.tag;
   endfunction

@@ -806,6 +806,7 @@
       axi_read(ADDR_UE_ADDR, value);
 
       write_against_beat();
+      clear_against_beat();
 
       // corrected beats counted without an injection armed
       axi_read(ADDR_CE_COUNT, value);
@@ -1035,6 +1036,96 @@
       end
     endtask
 
+    // status clear against uncorrectable beats
+    // the beat in the cycle of the clear counts as after it, so STATUS[1] left
+    // at 1 must come with UE_ADDR naming a beat of the new line
+    task clear_against_beat();
+      int latency;
+      int span;
+      int tag;
+      int first_after;
+      logic [31:0] earlier;
+      logic [31:0] status;
+      logic [31:0] address;
+
+      inject_fill(58, 4, inject_value(1'b1, 1'b1, 1'b1, 21, 140), 1'b0);
+      inject_fill(59, 6, inject_value(1'b1, 1'b1, 1'b1, 37, 262), 1'b0);
+      earlier = {8'h0, 8'h2e, 3'h0, 1'b1, 2'd1, 4'd4, 6'd58};
+      tag = axi_push(1'b1, ADDR_STATUS, 32'h7, 4'hf, 0);
+      axi_wait_done(tag);
+      latency = axi_results[tag].handshake_cycle - axi_results[tag].start_cycle;
+      span = axi_results[tag].bvalid_cycle - axi_results[tag].handshake_cycle;
+      first_after = -100;
+
+      for (int offset = -6; offset <= span + 1; offset++) begin
+        int axi_start;
+        int read_tag;
+        int critical;
+        int first;
+        int handshake;
+        int bvalid;
+        bit allowed;
+
+        // STATUS[1] held by the earlier line alone
+        axi_write(ADDR_STATUS, 32'h7);
+        void'(push_request(1, 1'b0, 58, 4, 1, 8'h2e, random_chunk(), 0));
+        drain();
+        axi_write(ADDR_STATUS, 32'h4);
+        axi_expect(ADDR_STATUS, 32'h2);
+        axi_expect(ADDR_UE_ADDR, earlier);
+
+        critical = (offset + 8) % CHUNKS;
+        axi_start = cycle + 20;
+        if (axi_start % 2 == 0) begin
+          axi_start++;
+        end
+        read_tag = push_request(0, 1'b0, 59, 6, critical, 8'h55, '0, axi_start + latency + offset - 8);
+        while (cycle < axi_start - 1) begin
+          tick();
+        end
+        tag = axi_push(1'b1, ADDR_STATUS, 32'h2, 4'hf, 0);
+        axi_wait_done(tag);
+        drain();
+        first = first_beat(0, read_tag);
+        handshake = axi_results[tag].handshake_cycle;
+        bvalid = axi_results[tag].bvalid_cycle;
+        if (accepted_cycle[read_tag] != axi_start + latency + offset - 8 || handshake != axi_start + latency
+            || first != handshake + offset) begin
+          fail($sformatf("clear against beats not as planned: read at %0d, first beat at %0d, write at %0d",
+                         accepted_cycle[read_tag], first, handshake));
+        end
+        axi_read(ADDR_STATUS, status);
+        axi_read(ADDR_UE_ADDR, address);
+
+        // any split that the write's window allows
+        allowed = 1'b0;
+        for (int split = 0; split <= CHUNKS; split++) begin
+          logic [31:0] expected_status;
+          logic [31:0] expected_address;
+          if (split > 0 && first + split - 1 >= bvalid) begin
+            continue;
+          end
+          if (split < CHUNKS && first + split < handshake) begin
+            continue;
+          end
+          expected_status = split == CHUNKS ? 32'h4 : 32'h6;
+          expected_address = split == CHUNKS ? earlier
+                             : {8'h0, 8'h55, 3'h0, 1'b0, 2'((critical + split) % CHUNKS), 4'd6, 6'd59};
+          if (status == expected_status && address == expected_address) begin
+            allowed = 1'b1;
+            if (split < CHUNKS && first_after == -100) begin
+              first_after = offset;
+            end
+          end
+        end
+        if (!allowed) begin
+          fail($sformatf("clear of STATUS[1] at %0d, bvalid at %0d, beats at %0d to %0d: STATUS %08h UE_ADDR %08h",
+                         handshake, bvalid, first, first + CHUNKS - 1, status, address));
+        end
+      end
+      $display("clear against beats: UE_ADDR first names the new line at offset %0d", first_after);
+    endtask
+
     // registers, strobes and unmapped addresses
     task test_axi();
       int unmapped [$];
@@ -1252,6 +1343,8 @@
     // traffic and the error log must keep running
     task test_reset_axi();
       logic [31:0] value;
+      int withdrawn_tag;
+      int waited;
       inject_fill(0, 7, inject_value(1'b1, 1'b0, 1'b1, 33, 0));
       inject_fill(1, 7, inject_value(1'b1, 1'b0, 1'b1, 260, 0));
       set_repair(6, 1'b1, 1);
@@ -1355,6 +1448,36 @@
           fail($sformatf("cut write and a later write left %08h, expected %08h or %08h", value, previous, written));
         end
       end
+
+      // write withdrawn as the axi reset falls
+      // the pin falls inside the axi_clk cycle in which AWREADY and WREADY are
+      // 1, so the next edge sees both readies with both valids already low
+      drain();
+      axi_write(ADDR_CE_COUNT, 32'hb8);
+      withdrawn_tag = axi_push(1'b1, ADDR_CE_COUNT, 32'ha004, 4'hf, 0);
+      waited = 0;
+      tick();
+      while ((axi_clk || !s_axi_awready) && waited < 40) begin
+        tick();
+        waited++;
+      end
+      if (!s_axi_awready || !s_axi_wready) begin
+        fail("withdrawn write: AWREADY and WREADY never rose");
+      end
+      axi_rst_n <= 1'b0;
+      tick();
+      if (!s_axi_awready || !s_axi_wready || s_axi_awvalid || s_axi_wvalid) begin
+        fail($sformatf("withdrawn write at the first reset edge: awready %0d wready %0d awvalid %0d wvalid %0d",
+                       s_axi_awready, s_axi_wready, s_axi_awvalid, s_axi_wvalid));
+      end
+      tick(8);
+      axi_rst_n <= 1'b1;
+      axi_wait_done(withdrawn_tag);
+      if (!axi_results[withdrawn_tag].aborted || axi_results[withdrawn_tag].handshake_cycle != 0) begin
+        fail($sformatf("withdrawn write taken by the master at %0d", axi_results[withdrawn_tag].handshake_cycle));
+      end
+      axi_expect(ADDR_CE_COUNT, 32'hb8);
+
       background_exclude = -1;
       $display("axi writes cut by the axi reset: %0d", aborted_writes);
       check_golden(0, 8);
