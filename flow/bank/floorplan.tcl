@@ -343,7 +343,12 @@ foreach name $south_names {
   place_firm $pin_buffer $x $band_y 1.0 20
   place_firm $spine_buffer $x $spine_edge_y 1.0 20
   $pin_buffer setDoNotTouch 1
-  $spine_buffer setDoNotTouch 1
+
+  # an output's spine buffer stays open to repair, because the resizer stops
+  # with RSZ-3006 where a long net's only load is a dont_touch pin
+  if {[$port getIoType] eq "INPUT"} {
+    $spine_buffer setDoNotTouch 1
+  }
   $crossing setDoNotTouch 1
   [$port getNet] setDoNotTouch 1
   incr crossings
