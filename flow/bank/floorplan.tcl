@@ -318,6 +318,7 @@ foreach name $south_names {
 set band_y [expr {$core_margin + 0.135}]
 set spine_edge_y [expr {$spine_y0 + $macro_halo_y + 0.135}]
 set crossings 0
+set moved_loads 0
 set unused {}
 foreach name $south_names {
   if {[string match scan_* $name] || $name in {clk axi_clk}} continue
@@ -339,6 +340,17 @@ foreach name $south_names {
     set pin_buffer [insert_repeater $net ${base}_pin_buffer $crossing_receiver]
     set spine_buffer [insert_repeater [[$pin_buffer findITerm A] getNet] ${base}_spine_buffer $crossing_driver]
     set crossing [[$spine_buffer findITerm Y] getNet]
+
+    # loads inside the bank that read the output move back to its driver,
+    # because the buffer insertion leaves them on the port's net at the pin
+    set driver_net [[$spine_buffer findITerm A] getNet]
+    foreach iterm [[$port getNet] getITerms] {
+      if {[$iterm getInst] ne $pin_buffer} {
+        $iterm disconnect
+        $iterm connect $driver_net
+        incr moved_loads
+      }
+    }
   }
   place_firm $pin_buffer $x $band_y 1.0 20
   place_firm $spine_buffer $x $spine_edge_y 1.0 20
@@ -353,7 +365,7 @@ foreach name $south_names {
   [$port getNet] setDoNotTouch 1
   incr crossings
 }
-puts "south crossing: $crossings wires, unused pins: $unused"
+puts "south crossing: $crossings wires, $moved_loads loads moved back to their drivers, unused pins: $unused"
 
 puts [format "bank %.3f x %.3f um, sub-bank %.3f x %.3f um, column step %.3f um, spine %.3f um" \
   $die_width $die_height $subbank_width $subbank_height $column_step $spine_height]
