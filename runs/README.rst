@@ -672,6 +672,46 @@ macros.
      - 0
      - 0
      - not read
+   * - sub-bank from an empty build folder (s22)
+     - 3e1c2b6
+     - subbank
+     - global route
+     - -0.8
+     - -1
+     - -3.2
+     - 0
+     - not run
+     - not read
+   * - top on s22's clock tree views (t10)
+     - 3e1c2b6
+     - bank
+     - placement, stopped on RSZ-3006
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - output spine buffers open to repair (t11)
+     - 7b12406
+     - bank
+     - clock tree, stopped on ODB-0372
+     - -160.3 (placement)
+     - -366
+     - +13.6
+     - not run
+     - not run
+     - not read
+   * - loads of outputs moved to their drivers (t12)
+     - 9626e13
+     - bank
+     - global route (views of a placed sub-bank)
+     - -12.1
+     - -57
+     - +1.8
+     - 0
+     - not run
+     - not read
 
 Records
 -------
@@ -694,3 +734,4 @@ Records
 - `Sub-bank clock skew after the clock tree <subbank-clock-skew.rst>`_
 - `Sub-bank read path: register copies and the corrector split <subbank-read-path.rst>`_
 - `Sub-bank routing capacity and the detailed route <subbank-route-capacity.rst>`_
+- `Register file faults, boundary hold and the clock pins' skew <register-file-and-boundary-hold.rst>`_

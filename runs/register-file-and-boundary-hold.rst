@@ -1,0 +1,155 @@
+Register file faults, boundary hold and the clock pins' skew
+=============================================================
+
+Two faults in the register file and the AXI slave were mended in the RTL,
+the top's timing sessions now read the sub-bank's early views for hold, and
+the constraints bound the skew between the ``clk`` and ``axi_clk`` pins. The
+build folder was empty at the start of these runs, so the sub-bank was laid
+out again from synthesis (run ``s22``) and the top was run on preliminary
+views of that sub-bank (runs ``t10`` to ``t12``).
+
+Register file and AXI slave
+---------------------------
+
+A clear of ``STATUS[1]`` in the cycle of an uncorrectable beat left
+``STATUS`` at 0x6 with ``UE_ADDR`` still naming the earlier beat, because the
+``UE_ADDR`` load tested ``STATUS[1]`` from before the clear while the beat's
+set won over it. A write whose ``AWVALID`` and ``WVALID`` fell with
+``axi_rst_n``, in the cycle of the registered ``AWREADY`` and ``WREADY``, was
+performed without a handshake. The bench's AXI master now drops its valids
+in the cycle its reset falls, as a master must, and two checks were added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - RTL of e231738
+     - RTL of 390f074
+   * - ``clear_against_beat`` (test ``ecc``), twelve offsets
+     - 4 fail (``STATUS`` 0x6, ``UE_ADDR`` 0x002e153a)
+     - pass
+   * - write withdrawn at the reset (test ``reset_axi``)
+     - fails (``CE_COUNT`` reads 0xa004, 0xb8 expected)
+     - pass
+   * - whole bench
+     - fails in ``ecc`` and ``reset_axi``
+     - 16 of 16 items pass
+   * - mutants
+     - not run
+     - 30 of 30 caught, 20 of 20 in control
+
+Early views and the clock pins
+------------------------------
+
+The top's stages now read ``subbank_ss_early.lib`` and ``subbank_ff_early.lib``
+with ``read_liberty -min``. At placement of ``t11`` the hold path across the
+pins at FF, with ideal clocks, starts at a clock-to-output of -15.4 ps from
+the early view (``u_subbank4/beat_data[238]`` into ``ret0_data[238]``), where
+the plain view had given the latest arrival. After the global route stage
+of ``t12`` the worst hold across the pins reads +65.5 ps at SS and +23.1 ps
+at FF (``u_subbank4/beat_set[2]`` into ``return_set[2]``, placement
+parasitics, estimates). Sign-off's macro entry takes one library per corner,
+so its hold check at the boundary still uses the latest arrival and flat
+timing stays the binding check there.
+
+With 25 ps of inter-clock uncertainty on the paths between the two clocks,
+``checks/clock_tree.tcl`` reads on ``t12``'s clock tree database (placement
+parasitics, estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - SS setup (ps)
+     - SS hold (ps)
+     - FF setup (ps)
+     - FF hold (ps)
+   * - ``clk`` to ``axi_clk``
+     - +243.7
+     - +77.6
+     - +525.6
+     - +8.9
+   * - ``axi_clk`` to ``clk``
+     - +101.6
+     - +55.4
+     - +439.4
+     - +10.2
+
+The worst hold paths at FF are ``ue_address_q[23]`` into ``s_axi_rdata[23]``
+and ``write_strobe[3]`` into ``inject_position_b[8]``. The ``axi_clk``
+registers arrive 7.9 ps (SS) and 10.0 ps (FF) after the core registers'
+mean.
+
+South crossing
+--------------
+
+Run ``t10`` (``3e1c2b6``, 6 threads, sub-bank views written from ``s22``'s
+clock tree database with placement parasitics) stopped in the second
+timing-driven pass of global placement::
+
+  [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 's_axi_wready_spine_buffer/A' is dont_touch. Cannot insert a buffer.
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net s_axi_wready_spine_buffer_net6462
+
+Synthesis drives ``s_axi_wready`` from a buffer (``_18002_``) on the net of
+``s_axi_awready``, and the floorplan's buffer insertion had left that load on
+the port's net after the pin buffer in the south band. The wready spine buffer
+thus took a 180 um net back up the crossing, whose only load was a dont_touch
+pin. Run ``t11`` (the change of ``7b12406`` on ``ae14417``, 4 threads) left
+the output spine buffers open to repair and placed, but
+its clock tree stage stopped in ``repair_timing``::
+
+  [ERROR ODB-0372] Attempt to disconnect iterm _13724_/A of dont_touch net req1_ready
+
+In all, 26 outputs (38 loads) were read back through both crossing buffers:
+``req0_ready`` and ``req1_ready`` into the request buffers, ``ret0_uncorrectable``
+into seven gates, the ``ret1`` chunk and ID bits and ``s_axi_awready``. The
+floorplan now moves such loads to the net that drives the output's spine
+buffer. Run ``t12`` (``9626e13``, 6 threads, the same views) passed every
+stage to global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``t9`` (final views of ``s20c``)
+     - ``t12`` (preliminary views of ``s22``)
+   * - setup after placement, ideal clocks
+     - not read
+     - -147.7 ps
+   * - after the clock tree stage
+     - not read
+     - met, hold +8.2 ps
+   * - after the global route stage
+     - met
+     - -12.1 ps (``u_subbank2/beat_valid[0]`` into ``ret0_data[1]``)
+   * - hold after the global route stage
+     - +8.0 ps
+     - +1.8 ps
+   * - overflow
+     - 0
+     - 0
+   * - global route stage
+     - 32 min
+     - 35 min
+
+The setup miss rests on the preliminary view, whose clock-to-output of
+``beat_valid[0]`` is 400.5 ps. The hold figure is the stage's own worst
+slack on global route parasitics, and its path is not in the report. On
+placement parasitics the same database reads +10.0 ps at FF
+(``mesh_east_out[155]`` into ``mesh_east_out[123]``, a scan input).
+
+Sub-bank
+--------
+
+Run ``s22`` is ``make final-subbank views-subbank`` at ``3e1c2b6`` with 8
+threads from an empty build folder. Its global route stage ended at -0.79 ps
+setup and -3.15 ps hold, the figures of ``s20b``, so the flow repeats at this
+thread count.
+
+Not run
+-------
+
+The top's ECO, finish stage, views and sign-off, and the sub-bank's
+sign-off, were not run on this RTL. ``t12``'s figures rest on sub-bank views
+from a placed database and are estimates. Flat timing across the pins was
+not run.
