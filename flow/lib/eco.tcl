@@ -122,10 +122,12 @@ dict for {name inst} $neighbours {
 # they are routed again with the others, from scratch around the routed
 # wires, because the detailed route's last passes repair such nets in place
 # and in run s15 kept over 200 markers in two corners for many passes. With
-# them go the signal nets whose wires pass within a micron of a marker, so
-# that the router has room to lay the spot out anew: in run s20b the
-# marker nets alone came back to 94 markers at the same corners, and a
-# second round with the nets near them (1,405) left 28 (run s20x).
+# them go, from the second round on, the signal nets whose wires pass within
+# a micron of a marker, so that the router has room to lay the spot out
+# anew: in run s20b the marker nets alone came back to 94 markers at the
+# same corners, and a second round with the nets near them (1,405) left 28
+# (run s20x). In the first round the near nets of the route's 75 markers
+# (1,271) overflowed the incremental global route (GRT-0232, run s22).
 set marker_nets 0
 set windows 0
 set marker_report $report_dir/5_route_drc.rpt
@@ -159,7 +161,7 @@ if {[file exists $marker_report]} {
       }
     }
   }
-  if {[dict size $near_bins] > 0} {
+  if {$round > 1 && [dict size $near_bins] > 0} {
     set decoder [odb::dbWireDecoder]
     foreach net [$design_block getNets] {
       if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $rerouted [$net getName]]} continue
