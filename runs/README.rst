@@ -682,6 +682,26 @@ macros.
      - 0
      - not run
      - not read
+   * - s22 detailed route
+     - 3e1c2b6
+     - subbank
+     - detailed route, 9 passes
+     - not read
+     - not read
+     - not read
+     - 0
+     - 75
+     - not read
+   * - s22 ECO, first round
+     - c3fb30c
+     - subbank
+     - ECO route (flow's extraction before it)
+     - 0.0 (met)
+     - 0
+     - -3.0
+     - 0
+     - 12
+     - not read
    * - top on s22's clock tree views (t10)
      - 3e1c2b6
      - bank

@@ -144,7 +144,43 @@ Sub-bank
 Run ``s22`` is ``make final-subbank views-subbank`` at ``3e1c2b6`` with 8
 threads from an empty build folder. Its global route stage ended at -0.79 ps
 setup and -3.15 ps hold, the figures of ``s20b``, so the flow repeats at this
-thread count.
+thread count. The route's nine passes left 14,728, 4,384, 3,849, 584, 390, 244, 144, 98
+and 75 markers.
+
+The ECO's first round chose 3,086 nets, 1,271 of them only for passing within
+a micron of a marker, and its incremental global route stopped::
+
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The near nets now join from the second round (``c3fb30c``), and make went on
+from the ECO on that commit. Its repair had added 280 hold buffers and one
+slew buffer; the first round routed 1,869 nets again (558 on changed cells,
+54 more at or near the markers) and its route's nine passes left 6,677, 729, 421, 143, 73, 73, 19, 19 and
+12 markers, the last at ``u_data_b2``'s top corners near
+(67.3, 142.8) and (100.6, 141.8) um and at ``u_check_a0``'s pin edge corner
+near (133.8, 108.0) um. s20c's first round, on s20b's route of 98 markers, had left 94.
+
+The ECO's repair_design sizes on estimated wires (EST-0027), so the slew
+miss at ``_16245_/A2`` stayed and read 613.6 ps after the first round's
+route, behind a new BUFx2. From ``4c3cf86`` the sub-bank's ECO sizes up each
+BUFx2 or BUFx3 that still drives a pin over the limit on the extracted
+wires; the second round, which ran with that file, replaced two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin, before each round
+     - Round 1 (ps)
+     - Round 2 (ps)
+   * - ``_16245_/A2``
+     - 356.7
+     - 613.6
+   * - ``_26350_/B``
+     - 356.4
+     - 355.3
+   * - other pins over 320 ps
+     - none
+     - 5, worst 340.1
 
 Not run
 -------

@@ -390,6 +390,18 @@ next work (``652cc12``). Extraction, the ECO's parasitics and the sub-bank's
 views follow content hashes like the other stages (``0f44866``), so a fresh
 checkout over a kept build folder reruns nothing.
 
+Register file, AXI slave and the top's boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``390f074`` makes an uncorrectable beat in the cycle of a clear of
+``STATUS[1]`` load ``UE_ADDR``, and takes an AXI write only at a handshake
+of ``AWVALID``, ``WVALID`` and the registered ready. The bench checks both
+(``ae14417``). From ``3e1c2b6`` the top's stages read the sub-bank's early
+views for hold and the constraints allow 25 ps of skew between the clock
+pins, and ``9626e13`` keeps the loads that read an output on the driver's
+side of the south crossing. No routed top has this RTL or flow yet (record
+"Register file faults, boundary hold and the clock pins' skew").
+
 Next work
 ---------
 
