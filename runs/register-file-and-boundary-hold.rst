@@ -164,7 +164,11 @@ The ECO's repair_design sizes on estimated wires (EST-0027), so the slew
 miss at ``_16245_/A2`` stayed and read 613.6 ps after the first round's
 route, behind a new BUFx2. From ``4c3cf86`` the sub-bank's ECO sizes up each
 BUFx2 or BUFx3 that still drives a pin over the limit on the extracted
-wires; the second round, which ran with that file, replaced two.
+wires; the second round, which ran with that file, replaced two. It routed
+374 nets again (22 on changed cells, 284 more near the 12 markers), and its
+route stood at 3,842, 542, 388, 182, 81 and 61 markers after six of its
+nine passes when this record was written, so the near nets brought new
+markers that the last passes had still to clear.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +189,7 @@ wires; the second round, which ran with that file, replaced two.
 Not run
 -------
 
-The top's ECO, finish stage, views and sign-off, and the sub-bank's
-sign-off, were not run on this RTL. ``t12``'s figures rest on sub-bank views
+The top's ECO, finish stage, views and sign-off were not run on this RTL,
+and s22's second round, finish stage, views and sign-off had not ended. ``t12``'s figures rest on sub-bank views
 from a placed database and are estimates. Flat timing across the pins was
 not run.
