@@ -702,6 +702,26 @@ macros.
      - 0
      - 12
      - not read
+   * - s22 ECO, second round
+     - 4c3cf86
+     - subbank
+     - ECO route, 9 passes
+     - not read
+     - not read
+     - not read
+     - 0
+     - 11
+     - not read
+   * - s22 sign-off
+     - 4c3cf86
+     - subbank
+     - sign-off, FAIL (hold)
+     - +15.9
+     - 0
+     - -3.3 (FF)
+     - 0
+     - 11
+     - 3,552
    * - top on s22's clock tree views (t10)
      - 3e1c2b6
      - bank

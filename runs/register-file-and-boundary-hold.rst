@@ -166,9 +166,14 @@ route, behind a new BUFx2. From ``4c3cf86`` the sub-bank's ECO sizes up each
 BUFx2 or BUFx3 that still drives a pin over the limit on the extracted
 wires; the second round, which ran with that file, replaced two. It routed
 374 nets again (22 on changed cells, 284 more near the 12 markers), and its
-route stood at 3,842, 542, 388, 182, 81 and 61 markers after six of its
-nine passes when this record was written, so the near nets brought new
-markers that the last passes had still to clear.
+route's nine passes left 3,842, 542, 388, 182, 81, 61, 60, 60 and 11
+markers. The machine stopped during that route, and the route was run
+again from the second round's own database (``ECO_ROUND=2
+flow/lib/eco_route.sh subbank``, 8 threads) before make went on with the
+finish stage, the GDS and the views. The first round of this database ran
+with the sub-bank ECO file of ``c3fb30c`` and the second with that of
+``4c3cf86``, so ``make`` at a later commit runs the ECO again from the
+route.
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +190,47 @@ markers that the last passes had still to clear.
    * - other pins over 320 ps
      - none
      - 5, worst 340.1
+
+``signoff run signoff/subbank.toml`` on s22 (8 jobs, 24 min) gave SIGNOFF
+FAIL, 25 checks passing, with slack failed and routing, LVS and
+electrical open. Slack failed on one hold path at FF, which had no pending
+row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - s20c
+     - s22
+   * - setup at SS, TT, FF (ps)
+     - +15.2, +61.5, +84.7
+     - +15.9, +60.8, +84.4
+   * - hold at SS, TT, FF (ps)
+     - +19.1, +10.4, +4.3
+     - +19.2, +5.2, -3.3
+   * - slew misses at SS
+     - 7, worst 586 ps
+     - 1, 388.7 ps (``_16245_/A2``)
+   * - routing violations
+     - 93
+     - 11
+   * - LVS shorts
+     - 26
+     - 4
+   * - IR drop, VDD and VSS
+     - 0.38%, 0.37%
+     - 0.38%, 0.37%
+   * - port register skew, clock slew at TT
+     - met
+     - 28.1 ps, 52.2 ps
+
+The hold miss runs from ``corrector[0].u_corrector.line[590]`` into the scan
+input of ``corrector[3].u_corrector.raw_data[101]``, -3.3 ps at FF in both
+modes. The second round had repaired hold on the first round's extraction
+to +10 ps in its own estimate, and its route then rerouted the nets near
+the markers, so the finish stage already read -2.8 ps. The 11 violations
+lie at ``u_data_b2``'s top corners, one of them a short of ``clk`` to the
+macro's M4 at (100.6, 141.5) um, and at ``u_check_a0``'s pin edge corner.
 
 Not run
 -------
