@@ -412,7 +412,7 @@ ci:
 ci-four-state: four-state
 
 ci-bench:
-	$(SIGNOFF) run signoff/bank.toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci-bench
+	$(SIGNOFF) run signoff/bank.toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage,faults -j $(THREADS) --out $(BUILD)/signoff/ci-bench
 
 # the stages' own logs fail the flow on a constraint that matches nothing,
 # an unconnected supply or any error that a stage survived

@@ -884,8 +884,9 @@ read from its address handshake until its R handshake.
   master that offers only one of them waits.
 - ``BVALID`` rises after the register has been updated in the ``clk``
   domain and stays 1 until ``BREADY`` is 1.
-- ``ARREADY`` is 1 while no read is in progress. ``RVALID`` rises with the
-  data and stays 1 until ``RREADY`` is 1.
+- ``ARREADY`` is 1 while no read is in progress and 0 while one is, from
+  the cycle after the address handshake to the cycle of the R handshake.
+  ``RVALID`` rises with the data and stays 1 until ``RREADY`` is 1.
 - A read and a write can be in progress at the same time. A read of a
   register that is being written returns the old or the new value.
 
@@ -1029,7 +1030,9 @@ the clock while ``scan_en`` is 1.
      - the AXI slave's ``axi_clk`` registers
 
 The RTL ties ``scan_out`` to 0, because the chains are stitched after
-synthesis. Their lengths and order are reported by scan insertion.
+synthesis. Their lengths and order are reported by scan insertion. In a
+shift with random data on ``scan_in``, a stitched chain's output changes
+within the chain's length, while the RTL's output stays 0.
 
 Meetings of requests
 ====================

@@ -104,3 +104,12 @@ what = "unread_input"
 names = ["s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
   "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "register bits 31 to 25 are unused, so writes ignore them"
+
+# faults that the bench must catch
+[[fault]]
+patch = "tests/cases/scan_out_tied_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/arready_during_read.patch"
+fails = "bench"

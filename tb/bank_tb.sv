@@ -124,6 +124,8 @@ module bank_tb;
   bit               trace = 1'b0;
   int               errors = 0;
   bit               finished = 1'b0;
+  bit               shifting = 1'b0;
+  bit               shift_clocks = 1'b0;
   event             edge_done;
 
   register_file     registers;
@@ -221,11 +223,20 @@ module bank_tb;
     period_ps = int'(period_ns * 1000.0);
     high_ps = period_ps / 2;
     forever begin
-      #((period_ps - high_ps) / 1000.0);
-      clk = 1'b1;
-      axi_clk = ~axi_clk;
-      #(high_ps / 1000.0);
-      clk = 1'b0;
+      if (shift_clocks) begin
+        #2.5;
+        clk = 1'b1;
+        axi_clk = 1'b1;
+        #2.5;
+        clk = 1'b0;
+        axi_clk = 1'b0;
+      end else begin
+        #((period_ps - high_ps) / 1000.0);
+        clk = 1'b1;
+        axi_clk = ~axi_clk;
+        #(high_ps / 1000.0);
+        clk = 1'b0;
+      end
     end
   end
 
@@ -358,6 +369,9 @@ module bank_tb;
       end
     end else if (axi_state[1] == 2) begin
       axi_wait[1]++;
+      if (axi_checks && arready) begin
+        fail($sformatf("axi arready while the read of %02h is in progress", axi_current[1].address));
+      end
       if (rvalid) begin
         if (!axi_seen[1]) begin
           logic [1:0] expected;
@@ -676,7 +690,7 @@ module bank_tb;
   endtask
 
   always @(posedge clk) begin
-    if (!finished) begin
+    if (!finished && !shifting) begin
       on_edge();
     end
   end
@@ -828,7 +842,9 @@ module bank_tb;
     tests.tick(4);
 
     tests.run_test();
-    tests.drain();
+    if (!shifting) begin
+      tests.drain();
+    end
     finish();
   end
 

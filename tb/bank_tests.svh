@@ -1914,10 +1914,47 @@
       end
     endtask
 
+    // scan ports in shift
+    // a chain stitched after synthesis carries the random scan data to its
+    // output, so an output that never changes in the shift must be the RTL's
+    // tie to 0; the functional checks stop here, because the shift leaves the
+    // registers of a netlist in no defined state
+    task test_scan_ports();
+      localparam int SHIFT_LIMIT = 4096;
+      logic [SCAN_CHAINS-1:0] first_value;
+      logic [SCAN_CHAINS-1:0] changed;
+      int shifted;
+      drain();
+      shifting = 1'b1;
+      scan_en <= 1'b1;
+      shift_clocks = 1'b1;
+      repeat (2) @(posedge clk);
+      first_value = scan_out;
+      changed = '0;
+      shifted = 0;
+      while (changed != '1 && shifted < SHIFT_LIMIT) begin
+        scan_in <= SCAN_CHAINS'($urandom);
+        @(posedge clk);
+        changed |= scan_out ^ first_value;
+        shifted++;
+      end
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+        if (!changed[chain] && first_value[chain] !== 1'b0) begin
+          fail($sformatf("scan_out[%0d] stays %b through %0d shift cycles, neither 0 nor chain data", chain,
+                         first_value[chain], shifted));
+        end
+      end
+      $display("scan ports: %0d of %0d outputs carried scan data in %0d shift cycles, the others stayed 0",
+               $countones(changed), SCAN_CHAINS, shifted);
+    endtask
+
     task run_test();
       case (test_name)
         "workload": test_workload();
-        "latency": test_latency();
+        "latency": begin
+          test_latency();
+          test_scan_ports();
+        end
         "order": test_order();
         "repair": test_repair();
         "ecc": test_ecc();
