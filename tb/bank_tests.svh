@@ -1915,12 +1915,12 @@
     endtask
 
     // scan ports in shift
-    // a chain stitched after synthesis carries the random scan data to its
-    // output, so an output that never changes in the shift must be the RTL's
-    // tie to 0; the functional checks stop here, because the shift leaves the
-    // registers of a netlist in no defined state
+    // a stitched chain carries the random scan data to its output within its
+    // length (738 flops at most), so an output that never changes must be the
+    // RTL's tie to 0. The functional checks stop here, since the shift leaves
+    // a netlist's registers in no defined state
     task test_scan_ports();
-      localparam int SHIFT_LIMIT = 4096;
+      localparam int SHIFT_LIMIT = 1024;
       logic [SCAN_CHAINS-1:0] first_value;
       logic [SCAN_CHAINS-1:0] changed;
       int shifted;
