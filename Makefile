@@ -12,7 +12,7 @@ RTL := rtl/bank_pkg.sv $(filter-out rtl/bank_pkg.sv,$(sort $(wildcard rtl/*.sv))
 OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: four-state scan-sim flat-timing clock-check targets-check ir-split latency-table all synth floorplan pdn place cts groute route eco final views views-subbank views-bank ci bench FORCE \
+.PHONY: four-state scan-sim flat-timing clock-check targets-check short-edges ir-split latency-table all synth floorplan pdn place cts groute route eco final views views-subbank views-bank ci bench FORCE \
   $(foreach block,$(BLOCKS),synth-$(block) floorplan-$(block) pdn-$(block) place-$(block) cts-$(block) groute-$(block) route-$(block) eco-$(block) final-$(block))
 
 all: final
@@ -309,6 +309,16 @@ targets-check: $(BUILD)/subbank/6_final.odb $(BUILD)/bank/6_final.odb
 	@mkdir -p $(BUILD)/checks/logs
 	$(OPENROAD) -log $(BUILD)/checks/logs/targets.log checks/targets.tcl
 
+# metal gaps at short edges on each level's whole GDS, after the generated
+# cases (a 15 nm gap on each layer must give its marker, 18 nm none)
+short-edges: $(BUILD)/subbank/6_final.gds $(BUILD)/bank/6_final.gds
+	tests/short_edges/run.sh
+	@mkdir -p $(BUILD)/checks; failed=0; for block in subbank bank; do \
+	  checks/short_edges.sh $(BUILD)/$$block/6_final.gds $$block $(BUILD)/checks/short_edges_$$block.lyrdb \
+	    > $(BUILD)/checks/short_edges_$$block.txt; status=$$?; \
+	  cat $(BUILD)/checks/short_edges_$$block.txt; test $$status -eq 0 || failed=1; \
+	done; test $$failed -eq 0
+
 # the IR drop of both levels added, read from the full sign-off runs, each of
 # which empties its own folder first
 # sign-off's figures of both levels summed, and the top's own analysis with
@@ -331,7 +341,7 @@ latency-table:
 # for both. The background runs call the command without make's
 # prerequisites, since two makes must never rewrite the same hash files at
 # once.
-SIGNOFF_CHECKS := four-state scan-sim flat-timing clock-check targets-check views
+SIGNOFF_CHECKS := four-state scan-sim flat-timing clock-check targets-check short-edges views
 
 signoff:
 	@mkdir -p $(BUILD)/logs; failed=""; \
@@ -388,7 +398,7 @@ signoff-bank: final-bank
 # continuous integration
 # every step runs, but those that read the placed sub-bank are counted as
 # failed without a second attempt once its flow has failed
-CI_STEPS := bench four-state flow-subbank layout-subbank early-subbank early-bank floorplan-check
+CI_STEPS := bench four-state short-edge-cases flow-subbank layout-subbank early-subbank early-bank floorplan-check
 CI_PLACED := layout-subbank early-subbank floorplan-check
 
 ci:
@@ -410,6 +420,9 @@ ci:
 .PHONY: $(foreach step,$(CI_STEPS),ci-$(step))
 
 ci-four-state: four-state
+
+ci-short-edge-cases:
+	tests/short_edges/run.sh
 
 ci-bench:
 	$(SIGNOFF) run signoff/bank.toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage,faults -j $(THREADS) --out $(BUILD)/signoff/ci-bench

@@ -10,6 +10,10 @@ related_clocks = [["clk", "axi_clk"]]
 build = "build"
 layout = "6_final"
 
+# the kit's deck leaves out metal gaps at short edges on M1 to M3
+[decks]
+own = ["checks/short_edges.drc"]
+
 [files]
 synth = "$build/bank/1_synth.v"
 odb = "$build/bank/$layout.odb"

@@ -7,6 +7,10 @@ design = "designs/subbank.json"
 build = "build"
 layout = "6_final"
 
+# the kit's deck leaves out metal gaps at short edges on M1 to M3
+[decks]
+own = ["checks/short_edges.drc"]
+
 [files]
 synth = "$build/subbank/1_synth.v"
 odb = "$build/subbank/$layout.odb"

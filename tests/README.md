@@ -95,6 +95,23 @@ sign-off's figures and their sum pass:
 
     SUBBANK_REPORT=tests/cases/ir_spread_over_share/subbank.json BANK_REPORT=tests/cases/ir_spread_over_share/bank.json IR_SPREAD_RESULTS=tests/cases/ir_spread_over_share tclsh checks/ir_split.tcl; test $? -eq 1
 
+## Metal gaps at short edges
+
+The kit's KLayout deck, which sign-off's drc check runs, measures M1.S.1, M2.S.1 and M3.S.1 (18 nm) only between
+edges longer than 36 nm, and its other spacing rules on these layers leave out a gap between a long edge and a short
+one. `checks/short_edges.drc` measures every pair of facing M1, M2 or M3 edges closer than 18 nm, whatever their
+lengths. The sign-off configurations name it as an own deck of the drc check (items
+`own/short_edges/M3.S.1` and so on), and `checks/short_edges.sh` runs it on a whole GDS:
+
+    checks/short_edges.sh build/subbank/6_final.gds subbank build/checks/short_edges_subbank.lyrdb
+
+The script prints each gap with its place and cell and ends with `SHORT EDGES PASS` or `SHORT EDGES FAIL`. It exits
+with 1 on any gap and with 2 when KLayout is missing, fails or writes a report that does not parse. `make
+short-edges` runs it on both levels' final GDS. `tests/short_edges/run.sh` writes two small layouts with
+`tests/short_edges/write_case.py`, each with an 18 nm wide stub facing a long wire on M1, M2 and M3, and runs the
+check on them. The 15 nm gaps must give exactly one marker per layer (exit status 1) and the 18 nm gaps none. CI runs
+these cases.
+
 ## Latency table
 
 `tests/latency_table.tcl` writes `doc/latency_table.rst` from the bench's latency log (`BENCH_LOG`, default
