@@ -19,7 +19,10 @@ if [ ! -f "$gds" ]; then
   exit 2
 fi
 
+# klayout takes a relative report path from the layout's folder
 mkdir -p "$(dirname "$report")"
+report=$(realpath "$report")
+gds=$(realpath "$gds")
 rm -f "$report"
 log=${report%.*}.log
 if ! klayout -b -r checks/short_edges.drc -rd input="$gds" -rd top_cell="$top_cell" -rd report="$report" \
