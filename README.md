@@ -45,6 +45,7 @@ typical-only SRAM view.
 | SLVT share | at most 25% of cells | sub-bank 0.04%, top 0.15% | `targets-check`, `s23` and `t17` |
 | Static IR drop | 3% per rail, 0.5% in the sub-bank and 2.5% in the top | sub-bank 0.38% on VDD and 0.37% on VSS at `u_check_b0` (`s22` the same). Top at sign-off 1.30% on VDD and 1.21% on VSS, so 1.68% and 1.58% for both levels. The top's own analysis, with each sub-bank's current at its own vias, reads 1.44% and 1.29%, 1.82% and 1.66% with the sub-bank added | `s23`. `t17`, `make ir-split` |
 | DRC and LVS | no class of DRC error beyond a stock block's | sub-bank: 2 markers of M4.AUX.3 on the deck's 76 of 378 windows and 11 LVS shorts, at the route's markers (`s22`: DRC passed, 4 shorts). Top: LVS passes, and DRC on the deck's 551 of 2,752 windows has only the sub-bank's own 2 markers of M4.AUX.3 inside `u_subbank1` | `s23`, `s22`. `t17` |
+| M1 to M3 gaps at short edges | no gap under 18 nm | sub-bank: 6 M3 gaps at 5 places, at the routing markers of `u_check_a0`'s pin edge, found by `checks/short_edges.sh` on the whole GDS and by sign-off's drc through the project's own deck. The kit's deck does not measure these gaps. Top not checked | `s24` (the flow of `s23` again at `dbcea51`) |
 | Detailed route | no violation | sub-bank 42 markers after the ECO's second round (23 shorts, 11 spacing, 6 end-of-line and cut), at the corners of `u_data_b2` and `u_check_a0` (`s22`: 11). Top 0 markers after `t15`'s 10 passes and after each ECO route, the crossing route and the third round's included | `s23`. `t15`, `t17` |
 | Clock rules | port registers within 44.45 ps of their mean, clock slew at most 60 ps at TT | sub-bank met, port register skew 28.4 ps and clock slew 52.1 ps. Top met, all 16 items of sign-off's clocks check | `s23`. `t17` |
 | Slew and capacitance | 320 ps slew at SS | sub-bank 42 slew misses (worst 373.7 ps at `_16245_/A2`, most on one BUFx10 with 136 loads), no capacitance miss (`s22`: 1). Top 6 slew misses at SS (worst 341.8 ps at `place14853/Y`), none at TT or FF, no capacitance miss (`t15`: 13, up to 620.0 ps at the south crossing) | `s23`. `t17` |
@@ -56,6 +57,12 @@ typical-only SRAM view.
 | `signoff`, top | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass (LVS, routing, ir, clocks and macros among them). Open: drc (the sub-bank's 2 markers), slack (one output by 0.8 ps), electrical (6 slew misses at SS) and levels (the sub-bank is not signed off). `t15`: SIGNOFF FAIL on pending rows that its passing checks no longer needed | `t17`. `t15` |
 
 ## Closed and open
+
+The bench fails when `ARREADY` is 1 while a read is in progress and, in a scan shift at the end of the latency run,
+when a `scan_out` bit that carries no chain data is not 0. Sign-off's faults check plants one fault for each
+(`tests/cases/arready_during_read.patch`, `tests/cases/scan_out_tied_high.patch`) and passes, 2 of 2, at `7748b40`.
+The gate-level runs of the new shift check on the final netlists have not run. M1 to M3 gaps at short edges are
+measured by the project's own deck, which the sub-bank's GDS of `s24` fails (pending row `short_edges`).
 
 The testbench targets (latency, port rate, correctors, mesh station), the outline, utilization, channels, pin edges,
 routing layers and SLVT share are met, as are the four-state simulation and the scan chains. The register file and AXI
