@@ -100,7 +100,7 @@ sign-off's figures and their sum pass:
 The kit's KLayout deck, which sign-off's drc check runs, measures M1.S.1, M2.S.1 and M3.S.1 (18 nm) only between
 edges longer than 36 nm, and its other spacing rules on these layers leave out a gap between a long edge and a short
 one. `checks/short_edges.drc` measures every pair of facing M1, M2 or M3 edges closer than 18 nm, whatever their
-lengths. The sign-off configurations name it as an own deck of the drc check (items
+lengths. Sign-off runs it as an own deck of its drc check (items
 `own/short_edges/M3.S.1` and so on), and `checks/short_edges.sh` runs it on a whole GDS:
 
     checks/short_edges.sh build/subbank/6_final.gds subbank build/checks/short_edges_subbank.lyrdb
