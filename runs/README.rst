@@ -842,6 +842,16 @@ macros.
      - 0
      - not run
      - not read
+   * - s24, s23 again from an empty build folder
+     - dbcea51
+     - subbank
+     - GDS and views, then sign-off's drc alone with --seed 1, OPEN
+     - 0.0 (met, the flow's extraction)
+     - 0
+     - -2.5 (FF, the flow's extraction)
+     - 0
+     - 42, and 6 M3 gaps under 18 nm and 2 of M4.AUX.3 in the GDS
+     - 3,552
 
 Records
 -------
@@ -865,3 +875,4 @@ Records
 - `Sub-bank read path: register copies and the corrector split <subbank-read-path.rst>`_
 - `Sub-bank routing capacity and the detailed route <subbank-route-capacity.rst>`_
 - `Register file faults, boundary hold and the clock pins' skew <register-file-and-boundary-hold.rst>`_
+- `Sub-bank metal gaps at short edges <subbank-short-edges.rst>`_

@@ -5,7 +5,9 @@ The design is not signed off. The latest sub-bank through sign-off is run
 ``s23`` and the latest top is run ``t17``, both of the RTL of ``390f074``
 (record "Register file faults, boundary hold and the clock pins' skew").
 The sub-bank of ``s23`` stands SIGNOFF FAIL on two DRC markers, with
-routing, LVS, slack and electrical open. The top of ``t17`` stands
+routing, LVS, slack and electrical open. Run ``s24`` is the same sub-bank
+built again, whose GDS also holds 6 M3 gaps under 18 nm at short edges
+(record "Sub-bank metal gaps at short edges"). The top of ``t17`` stands
 SIGNOFF OPEN, with drc (the sub-bank's two markers), slack (one output
 by 0.8 ps), electrical (six slew misses at SS) and levels open.
 
@@ -23,7 +25,9 @@ Last routed runs
 
 Run ``s23`` is ``make final-subbank views-subbank`` at ``0fd70e2`` with 8
 threads from an empty build folder (2 h 38 min), equal to the earlier
-``s22`` through its route. Its sign-off took 31 min at 3 jobs.
+``s22`` through its route. Its sign-off took 31 min at 3 jobs. Run ``s24``
+is the same make at ``dbcea51``, equal to ``s23`` to the marker, and only
+sign-off's drc check (``--seed 1``) and ``checks/short_edges.sh`` ran on it.
 
 Run ``t15`` is ``make final-bank`` at ``0fd70e2`` on ``s23``'s final views
 with 12 threads: placement, clock tree and global route, a detailed route
@@ -48,6 +52,14 @@ has not run from end to end on this RTL.
        routing, LVS, slack and electrical are open. With the
        ``subbank:drc`` row, ``--only drc,routing,lvs,slack,electrical``
        gives all five open
+   * - ``signoff --only drc --seed 1``, sub-bank
+     - ``s24``
+     - OPEN with 4 of 6 items passed. ``own/short_edges/M3.S.1`` fails
+       with 6 gaps and ``rule/M4.AUX.3`` with ``s23``'s 2 markers
+   * - ``short-edges``
+     - ``s24``
+     - the sub-bank's GDS fails with 6 M3 gaps at 5 places, none on M1 or
+       M2. The top's GDS was not checked
    * - ``signoff``, top
      - ``t15``
      - SIGNOFF FAIL with 23 checks passed, LVS, routing and ir among them.
@@ -107,14 +119,21 @@ Sub-bank
      - 20, 42
    * - DRC, LVS
      - DRC passes, 4 shorts
-     - 2 markers of M4.AUX.3, 11 shorts
+     - 2 markers of M4.AUX.3, 11 shorts. On the same layout of ``s24``,
+       6 M3 gaps under 18 nm at short edges
    * - static IR drop
      - 0.38% on VDD and 0.37% on VSS at ``u_check_b0``
      - the same
 
 Both runs pass DRC's other rules on the deck's 76 of 378 windows. The
-hold miss is one path from ``corrector[0]``'s line register into the scan
-input of ``corrector[3]``'s ``raw_data[101]``. Synthesis gives 17,004 cells
+kit's deck does not measure M1 to M3 gaps between a long and a short edge,
+so the project's own deck does, inside sign-off's drc check and on the
+whole GDS. Each of ``s24``'s 6 M3 gaps lies on one of the route's metal
+spacing markers. At four of the five places the gap is against a VDD
+shape, at (133.62, 110.43) um near ``u_check_a0`` and on x = 139.02 um in
+the channel between the ways, and the fifth is at (137.67, 109.95) um.
+The hold miss is one path from ``corrector[0]``'s line register into the
+scan input of ``corrector[3]``'s ``raw_data[101]``. Synthesis gives 17,004 cells
 by sign-off's count, 2,798 of them flops, and the layout 23,989 with a cell
 area of 3,552 um2.
 
@@ -209,7 +228,7 @@ from the bench's latency run at ``efbd130``, are in ``doc/``.
 What the routed runs carry
 --------------------------
 
-``s22``, ``s23``, ``t13``, ``t15`` and ``t17`` are routed runs with the sub-bank's read path
+``s22``, ``s23``, ``s24``, ``t13``, ``t15`` and ``t17`` are routed runs with the sub-bank's read path
 of ``1772fa9`` and ``1ce34b8`` (record "Sub-bank read path: register copies
 and the corrector split"), the per-region clock trees of ``972230c``
 (record "Sub-bank clock skew after the clock tree"), the wire estimates
@@ -222,7 +241,8 @@ clock pin skew of ``390f074`` and ``3e1c2b6``.
 Next work
 ---------
 
-The sub-bank needs its markers at the macro corners cleared, its hold kept
+The sub-bank needs its route markers cleared at the macro corners and in
+the channel, where its M3 gaps at short edges lie too, its hold kept
 after the reroute near them, and its high-fanout channel net sized. The top
 needs the reset into two sub-banks to meet setup in flat timing, one mesh
 output 0.8 ps faster, and its six slew misses repaired. Each sub-bank change

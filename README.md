@@ -14,14 +14,17 @@ band runs from the west edge to the east edge, and the south edge's wires cross 
 
 ## Targets and results
 
-The design is **not signed off**. This README describes the checkout at commit `c1d6fee`, with only documents, the pending list and the recorded sign-off figures changed since, and its figures come from
-runs of the RTL of `390f074`. Run `s23` is the sub-bank as `make final-subbank views-subbank` builds it at `0fd70e2`
-from an empty build folder with 8 threads. Run `t15` is the top as `make final-bank` builds it at `0fd70e2` on
-`s23`'s final views with 12 threads, through two ECO rounds. Run `t17` is `t15`'s second-round database taken through
-the steps that the Makefile of `c1d6fee` adds after the second round (M7 guides for the south crossing nets that the
-route laid below M6, their route, and a third ECO round), then finished and streamed; its figures are the present
-top's. Sign-off of `t17` ran at 12 jobs with `--record`. Every timing figure that includes an SRAM pin rests on the
-typical-only SRAM view.
+The design is **not signed off**. The layout figures come from runs of the RTL of `390f074` with the constraints and
+flow of `c1d6fee`, which have not changed since. After `c1d6fee` the testbench, the Makefile's check and CI targets,
+both sign-off configurations and the project's own checks changed (the short-edge deck and two planted faults), and
+the rows that rest on them name their own commit. Run `s23` is the sub-bank as `make final-subbank views-subbank`
+builds it at `0fd70e2` from an empty build folder with 8 threads. Run `t15` is the top as `make final-bank` builds it
+at `0fd70e2` on `s23`'s final views with 12 threads, through two ECO rounds. Run `t17` is `t15`'s second-round
+database taken through the steps that the Makefile of `c1d6fee` adds after the second round (M7 guides for the south
+crossing nets that the route laid below M6, their route, and a third ECO round), then finished and streamed; its
+figures are the present top's. Sign-off of `t17` ran at 12 jobs with `--record`. Run `s24` is `s23` again at
+`dbcea51`, equal to it marker for marker, on which only sign-off's drc check and the short-edge check ran. Every
+timing figure that includes an SRAM pin rests on the typical-only SRAM view.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -45,7 +48,7 @@ typical-only SRAM view.
 | SLVT share | at most 25% of cells | sub-bank 0.04%, top 0.15% | `targets-check`, `s23` and `t17` |
 | Static IR drop | 3% per rail, 0.5% in the sub-bank and 2.5% in the top | sub-bank 0.38% on VDD and 0.37% on VSS at `u_check_b0` (`s22` the same). Top at sign-off 1.30% on VDD and 1.21% on VSS, so 1.68% and 1.58% for both levels. The top's own analysis, with each sub-bank's current at its own vias, reads 1.44% and 1.29%, 1.82% and 1.66% with the sub-bank added | `s23`. `t17`, `make ir-split` |
 | DRC and LVS | no class of DRC error beyond a stock block's | sub-bank: 2 markers of M4.AUX.3 on the deck's 76 of 378 windows and 11 LVS shorts, at the route's markers (`s22`: DRC passed, 4 shorts). Top: LVS passes, and DRC on the deck's 551 of 2,752 windows has only the sub-bank's own 2 markers of M4.AUX.3 inside `u_subbank1` | `s23`, `s22`. `t17` |
-| M1 to M3 gaps at short edges | no gap under 18 nm | sub-bank: 6 M3 gaps at 5 places, at the routing markers of `u_check_a0`'s pin edge, found by `checks/short_edges.sh` on the whole GDS and by sign-off's drc through the project's own deck. The kit's deck does not measure these gaps. Top not checked | `s24` (the flow of `s23` again at `dbcea51`) |
+| M1 to M3 gaps at short edges | no gap under 18 nm | sub-bank: 6 M3 gaps at 5 places, each on one of the route's metal spacing markers (near `u_check_a0` and in the channel between the ways), found by `checks/short_edges.sh` on the whole GDS and by sign-off's drc through the project's own deck. The kit's deck does not measure these gaps. Top not checked | `s24` (the flow of `s23` again at `dbcea51`) |
 | Detailed route | no violation | sub-bank 42 markers after the ECO's second round (23 shorts, 11 spacing, 6 end-of-line and cut), at the corners of `u_data_b2` and `u_check_a0` (`s22`: 11). Top 0 markers after `t15`'s 10 passes and after each ECO route, the crossing route and the third round's included | `s23`. `t15`, `t17` |
 | Clock rules | port registers within 44.45 ps of their mean, clock slew at most 60 ps at TT | sub-bank met, port register skew 28.4 ps and clock slew 52.1 ps. Top met, all 16 items of sign-off's clocks check | `s23`. `t17` |
 | Slew and capacitance | 320 ps slew at SS | sub-bank 42 slew misses (worst 373.7 ps at `_16245_/A2`, most on one BUFx10 with 136 loads), no capacitance miss (`s22`: 1). Top 6 slew misses at SS (worst 341.8 ps at `place14853/Y`), none at TT or FF, no capacitance miss (`t15`: 13, up to 620.0 ps at the south crossing) | `s23`. `t17` |
@@ -58,31 +61,37 @@ typical-only SRAM view.
 
 ## Closed and open
 
-The bench fails when `ARREADY` is 1 while a read is in progress and, in a scan shift at the end of the latency run,
-when a `scan_out` bit that carries no chain data is not 0. Sign-off's faults check plants one fault for each
-(`tests/cases/arready_during_read.patch`, `tests/cases/scan_out_tied_high.patch`) and passes, 2 of 2, at `7748b40`.
-The gate-level runs of the new shift check on the final netlists have not run. M1 to M3 gaps at short edges are
-measured by the project's own deck, which the sub-bank's GDS of `s24` fails (pending row `short_edges`).
-
 The testbench targets (latency, port rate, correctors, mesh station), the outline, utilization, channels, pin edges,
-routing layers and SLVT share are met, as are the four-state simulation and the scan chains. The register file and AXI
-slave of `390f074` (a beat in the cycle of a `STATUS[1]` clear loads `UE_ADDR`, and a write is taken only at its
-handshake) pass the whole bench with a check for each fault, which failed before (`ae14417`). Every timing session of
-the top reads the sub-bank's early views with `read_liberty -min`, and hold across the sub-bank pins passes in flat
-timing at SS and FF on `t17`. The constraints and the integration notes allow the `clk` and `axi_clk` pins 25 ps of
-skew either way, which the paths between the two clocks meet on `t17` at SS and FF.
+routing layers and SLVT share are met, as are the four-state simulation and the scan chains. The bench checks that
+`ARREADY` is 0 while a read is in progress and that a `scan_out` bit without chain data stays 0 in a scan shift.
+Sign-off's faults check plants one fault for each (`tests/cases/arready_during_read.patch`,
+`tests/cases/scan_out_tied_high.patch`) and passes, 2 of 2, at `7748b40`. These two checks have not run at gate level
+on the final netlists. The register file and AXI slave of `390f074` (a beat in the cycle of a `STATUS[1]` clear loads
+`UE_ADDR`, and a write is taken only at its handshake) pass the whole bench with a check for each case (`ae14417`).
+Every timing session of the top reads the sub-bank's early views with `read_liberty -min`, and hold across the
+sub-bank pins passes in flat timing at SS and FF on `t17`. The constraints and the integration notes allow the `clk`
+and `axi_clk` pins 25 ps of skew either way, which the paths between the two clocks meet on `t17` at SS and FF.
 
 The sub-bank meets setup at every corner in both modes, clock skew and slew and IR drop at sign-off (run `s23`), and
 every check of function and logic passes. It is not signed off: its ECO's route leaves 42 markers at the corners of two
-macros (11 in `s22`), so routing, LVS and DRC fail, one hold path misses by 3.0 ps at FF, and 42 pins miss the slew
-limit, most of them on one BUFx10 with 136 loads that the ECO does not size.
+macros and in the channel between the ways (11 in `s22`), so routing, LVS and DRC fail, one hold path misses by 3.0 ps
+at FF, and 42 pins miss the slew limit, most of them on one BUFx10 with 136 loads that the ECO does not size. Five of
+the route's M3 spacing markers hold 6 gaps under 18 nm at short edges, which the kit's deck does not measure and the
+project's own deck finds in the GDS of `s24` (pending row `short_edges`).
 
-The top of `t17` meets setup on every register and hold at every corner, and passes LVS, routing, IR drop and its clock rules at sign-off, which stands OPEN. One mesh output misses its budget by 0.8 ps and six pins miss the slew limit at SS. Its DRC holds only the sub-bank's two markers, and its levels check waits on a signed-off sub-bank. Flat timing misses setup by 4.7 ps on the reset into two sub-banks, which the top's timing on the sub-bank's views passes, and hold by 3.0 ps on the sub-bank's own FF path. The hand-off views were made from `s23` and `t17`, and their model comparison misses on one figure, the top's earliest `scan_out` clock-to-output at FF, by 10.9 ps on the safe side. Each miss stands with its figure in `signoff/pending`. The history and the figures of each run are
-in [Status of the design](runs/status.rst) and the run records in `runs/`.
+The top of `t17` meets setup on every register and hold at every corner, and passes LVS, routing, IR drop and its
+clock rules at sign-off, which stands OPEN. One mesh output misses its budget by 0.8 ps and six pins miss the slew
+limit at SS. Its DRC holds only the sub-bank's two markers, its GDS has not been checked for gaps at short edges, and
+its levels check waits on a signed-off sub-bank. Flat timing misses setup by 4.7 ps on the reset into two sub-banks,
+which the top's timing on the sub-bank's views passes, and hold by 3.0 ps on the sub-bank's own FF path. The hand-off
+views were made from `s23` and `t17`, and their model comparison misses on one figure, the top's earliest `scan_out`
+clock-to-output at FF, by 10.9 ps on the safe side. Each miss stands with its figure in `signoff/pending`. The history
+and the figures of each run are in [Status of the design](runs/status.rst) and the run records in `runs/`.
 
 ## Build and check
 
-    make ci                  # CI: bench with mutants and coverage, four-state, sub-bank placement, early sign-off, floorplan check
+    make ci                  # CI: bench with mutants, coverage and planted faults, four-state, short-edge cases,
+                             # sub-bank placement, early sign-off, floorplan check
     make bench               # signoff run signoff/bank.toml --only lock,design,bench
     make place               # both levels through placement (THREADS=8 by default)
     make final               # both levels to GDS, ECOs included
@@ -91,7 +100,7 @@ in [Status of the design](runs/status.rst) and the run records in `runs/`.
     make latency-table       # the first-beat latency table from the bench's latency run
     make ir-split            # both levels' IR drop added, and the top's own analysis
     make signoff             # both levels from a clean checkout, signoff at each, then the project's own checks
-    make four-state scan-sim flat-timing clock-check targets-check
+    make four-state scan-sim flat-timing clock-check targets-check short-edges
     tests/run_correctors.sh  # the bench at CORRECTORS 2 and 3
 
 `make signoff` passes only when both levels give SIGNOFF PASS and every own check passes. `build/` holds every result
