@@ -16,7 +16,7 @@ none.
 Run ``s24``
 -----------
 
-The build folder was empty at the start of the session. ``make
+The build folder was empty again. ``make
 final-subbank views-subbank`` at ``dbcea51`` with 8 threads (run ``s24``)
 repeated ``s23`` to the marker, since the sub-bank's RTL, constraints and
 flow have not changed since ``0fd70e2``. The route left 14,728 markers
@@ -49,9 +49,9 @@ difference was not looked into.
           fail rule/M4.AUX.3: 2 of 'M4 may not bend' at (133.33, 110.16) in subbank, (133.43, 110.16) in subbank; stock blocks have none
           note: the deck ran on 76 of the die's 378 windows; --seed draws others
 
-Every gap lies on one of the 11 metal spacing markers that the ECO's
-second route left on M3 and that sign-off's routing check already counts
-under ``subbank:routing``. At four of the five places the gap is between a
+Every gap lies on one of the M3 metal spacing markers that the ECO's
+second route left and lists in its own report, the markers that sign-off's
+routing check counted on ``s23`` under ``subbank:routing``. At four of the five places the gap is between a
 signal and a VDD shape: at (133.62, 110.43) um, just above ``u_check_a0``'s
 north-east corner (``net5629``), and on x = 139.02 um in the channel
 between the two ways at y = 66.71, 101.23 and 134.71 um (``net5677``,
@@ -96,5 +96,5 @@ Not run
 The top was not built on ``s24``, so the top's GDS, which holds the
 sub-bank six times, has not been checked for these gaps, and ``make
 short-edges`` cannot run in full. The full sub-bank sign-off did not run on
-``s24``, and the gate-level runs of the bench's new scan shift check on the
+``s24``, and the gate-level runs of the bench's scan shift check on the
 final netlists did not run.
